@@ -201,6 +201,7 @@ ABSTRACT_LIB_FF  ?= $(VIEWS)/pimc_ff.lib
 ABSTRACT_PLAN    ?= $(WORK)/objects/asap7/pimc/$(VARIANT)/pimc_macros.json
 ABSTRACT_WORK    ?= $(WORK)/abstract_check
 ABSTRACT_THREADS ?= 2
+ABSTRACT_TIMEOUT ?= 14400
 abstract-check:
 	mkdir -p $(ABSTRACT_WORK)
 	PIMC_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -208,7 +209,7 @@ abstract-check:
 	PIMC_ABSTRACT_LEF=$(ABSTRACT_LEF) PIMC_ABSTRACT_LIB_SS=$(ABSTRACT_LIB_SS) \
 	PIMC_ABSTRACT_LIB_FF=$(ABSTRACT_LIB_FF) PIMC_ABSTRACT_PLAN=$(ABSTRACT_PLAN) \
 	PIMC_ABSTRACT_WORK=$(ABSTRACT_WORK) PIMC_ABSTRACT_THREADS=$(ABSTRACT_THREADS) \
-	  timeout 7200 openroad -no_init -no_splash -log $(ABSTRACT_WORK)/abstract_check.log \
+	  timeout $(ABSTRACT_TIMEOUT) openroad -no_init -no_splash -log $(ABSTRACT_WORK)/abstract_check.log \
 	  -exit scripts/abstract_check.tcl || { echo "abstract-check: FAIL (openroad exit $$?)"; exit 1; }
 
 # Timing ECO on the routed database of variant ECO_FROM, in this variant:

@@ -13,7 +13,7 @@ development abstract with one M7 obstruction inside a channel was the bad
 input.
 
 1. Check
-=========
+========
 
 The instances are stacked, both R0, with 10.368 um to the die edge in x and
 8.640 um between them and to the die edges in y. The x offset is a multiple
@@ -50,7 +50,7 @@ not hold a channel packed with one net per track:
    M7             1597572        640258           40.08%            65 / 10 / 105216
    [WARNING GRT-0115] Global routing finished with congestion.
 
-Its guides moved most nets off their tracks onto horizontal M7 jogs below
+Its guides moved nets off their tracks onto horizontal M7 jogs below
 the lower macro, so the script writes the guides itself on a grid of 15 M7
 pitches (0.96 um). The detailed router needs M6 in its range for the
 wrong-way tracks of M7 (``DRT-0064`` otherwise). Only its first pass is run,
@@ -84,25 +84,27 @@ because no signal wire existed yet.
 3. Results
 ==========
 
-The channels were free in both abstracts. On the development views every
-net routed straight. On the released views the geometry and the timing
-were run, and the route of the channel nets had not finished when this
-record was written (its router ran beside the flow's ECO and was slower
-than on the development views), so the released abstract has no routed
-result and no verdict of the whole check yet.
+The channels were free in both abstracts, and every net routed straight.
 
 ==============================  ==================  ==================
 Figure                          development views   released views
 ==============================  ==================  ==================
 M7 shapes in the abstract       39                  181
 channel tracks free, geometry   1,059 of 1,059      1,059 of 1,059
-router violations               0                   not finished
-nets straight on their track    1,059 of 1,059      not finished
-total M7 wire length            599,194 um          not finished
-port groups with a path         48 of 48            48 of 48
-verdict                         PASS                geometry and timing
-                                                    pass, route open
+router violations               0                   0
+nets straight on their track    1,059 of 1,059      1,059 of 1,059
+total M7 wire length            599,194 um          599,194 um
+port paths timed, none negative 48 of 48            48 of 48
+verdict                         PASS                PASS
 ==============================  ==================  ==================
+
+.. code-block:: text
+
+   PASS abstract channels: 1059 of 1059 channel tracks free of M7 shapes, spacing included
+   [INFO DRT-0199]   Number of violations = 0.
+   PASS violations: the router left no violation
+   PASS channel routes: 1059 of 1059 nets run straight on M7 across both instances
+   abstract-check: PASS
 
 The released abstract leaves these M7 columns free over the full height of
 the macro (um): 5.168 to 33.600 (channel 1 is 7.472 to 30.064), 80.768 to
@@ -148,27 +150,43 @@ failed on all three counts:
 
 The 719 violations were 344 shorts, 168 end-of-line keep-outs, 106 cut
 spacings, 57 metal spacings, 28 end-of-line spacings and 16 cut shorts, all
-in channel 2, and 67 nets left their tracks. The timing sessions and the
-rest of the check passed as on the development views. A missing view and a
-second view without the ``pimc`` cell failed as well (no constrained path
-in either group, exit 1).
+in channel 2, and 57 nets left their tracks. The table compares the two
+abstracts.
 
 ==============================  ==================  ==================
 Figure                          development views   bad abstract
 ==============================  ==================  ==================
 channel tracks free, geometry   1,059 of 1,059      1,053 of 1,059
 router violations               0                   719
-nets straight on their track    1,059 of 1,059      992 of 1,059
+nets straight on their track    1,059 of 1,059      1,002 of 1,059
 verdict                         PASS                FAIL
 ==============================  ==================  ==================
+
+The check failed as well on a variant without views (every missing file
+named, exit 1) and with an SRAM Liberty file in place of the FF view (no
+port for the pins and no constrained path in any port group, exit 1).
 
 5. Run time
 ===========
 
-A whole check takes about 15 minutes at two threads beside the flow, nearly
-all of it the detailed router's first pass (14 min 7 s to 14 min 50 s on
-the three inputs). Reading the views, the geometry and the two timing
-sessions take a few seconds.
+All runs used two threads beside the flow's own runs at eight. Reading the
+views, the geometry and the two timing sessions take a few seconds, and the
+detailed router takes the rest.
+
+==========================  ==============  ==============  ==========
+Input                       Track assign.   Routing pass    Whole check
+==========================  ==============  ==============  ==========
+development views           0:12            14:07           about 15 min
+released views              2:20            1:44:57         1:47:34
+==========================  ==============  ==============  ==========
+
+The released abstract holds about ten times the routing-layer shapes of the
+development one (13,389 against 1,218 rectangles from M1 to M7), and the
+routing pass took seven times as long. Neither a blockage over the whole of
+M6 nor a routing range of M7 and M8 shortened a 40-net trial (3 min 31 s,
+3 min 36 s and 3 min 11 s), so the cause is not found. The target's time
+limit is four hours (``ABSTRACT_TIMEOUT``), and ``ABSTRACT_THREADS`` shortens
+the run where more threads are free.
 
 6. Not checked
 ==============

@@ -66,6 +66,144 @@ file mkdir $work
 set threads [expr {[info exists ::env(PIMC_ABSTRACT_THREADS)] ? $::env(PIMC_ABSTRACT_THREADS) : 2}]
 set_thread_count $threads
 
+# Instances and the prefixes of their top ports
+set instances {u_pimc_0 p0 u_pimc_1 p1}
+
+# ==============================================================
+# Port timing of one corner
+# ==============================================================
+
+# Each corner is timed in a session of its own, started below, that reads
+# only its own view. With both views in one session the timer takes the
+# insertion delay of the view read first at every corner, so the FF
+# paths would lose the SS insertion delay.
+if { [info exists ::env(PIMC_ABSTRACT_CORNER)] } {
+  set corner $::env(PIMC_ABSTRACT_CORNER)
+  set library $::env(PIMC_ABSTRACT_LIB_[string toupper $corner])
+  set verdict "abstract-check $corner"
+  if { [catch {
+    read_lef $::env(PIMC_TECH_LEF)
+    read_lef $::env(PIMC_ABSTRACT_LEF)
+    read_liberty $library
+    read_verilog $work/pimc_pair.v
+    link_design pimc_pair
+  } message] } {
+    stop liberty "cannot link the pair of instances with $library: $message"
+  }
+
+  # Every signal pin of the abstract must have a port in the view
+  set master [[ord::get_db] findMaster pimc]
+  set cell [sta::find_liberty_cell pimc]
+  set misses {}
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    incr signal_pins
+    if { $cell eq "NULL" || [$cell find_liberty_port [$mterm getName]] eq "NULL" } {
+      lappend misses "no port in [file tail $library] for LEF pin [$mterm getName]"
+    }
+  }
+  report liberty $misses "[file tail $library] has a port for each of the $signal_pins signal pins"
+
+  # Insertion delay of each clock as the view states it
+  set library_file [open $library]
+  set text [read $library_file]
+  close $library_file
+  set misses {}
+  foreach clock {clk clk_ring} {
+    set delays {}
+    set start [string first "pin(\"$clock\")" $text]
+    if { $start >= 0 } {
+      set body [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
+      foreach {match values} [regexp -all -inline {_clock_tree_path;.*?values\("([-0-9.]+)"\)} $body] {
+        lappend delays $values
+      }
+      foreach {match values} [regexp -all -inline {_clock_tree_path;.*?cell_fall.*?values\("([-0-9.]+)"\)} $body] {
+        lappend delays $values
+      }
+    }
+    if { [llength $delays] == 0 } {
+      lappend misses "[file tail $library] states no insertion delay for $clock"
+      continue
+    }
+    set delays [lsort -real $delays]
+    puts [format "note: insertion delay of %s %.1f to %.1f ps" $clock [lindex $delays 0] [lindex $delays end]]
+  }
+  report "insertion delay" $misses "[file tail $library] states the insertion delay of clk and clk_ring"
+
+  # External delays are the specification's port budgets. The clocks stay
+  # ideal, so the timer takes the view's insertion delay off each clock
+  # pin, as at a top whose tree is balanced to it; the slack is then the
+  # margin of each port against that top.
+  set_cmd_units -time ps -capacitance fF
+  create_clock -name clk      -period 941.0  [get_ports clk]
+  create_clock -name clk_ring -period 8000.0 [get_ports clk_ring]
+  set_clock_uncertainty -setup 28.0 [all_clocks]
+  set_clock_uncertainty -hold   8.0 [all_clocks]
+  set_clock_groups -asynchronous -group clk -group clk_ring
+
+  set groups {}
+  foreach {instance prefix} $instances {
+    set_case_analysis 0 [get_ports "${prefix}_scan_en ${prefix}_test_mode"]
+    set_load 4.0 [get_ports "${prefix}_out_* ${prefix}_desc_ready ${prefix}_ring_out_*"]
+
+    set_input_delay  -clock clk -max 376.0 [get_ports ${prefix}_in_*]
+    set_input_delay  -clock clk -min 0.0   [get_ports ${prefix}_in_*]
+    set_output_delay -clock clk -max 423.0 [get_ports ${prefix}_out_*]
+    set_output_delay -clock clk -min 0.0   [get_ports ${prefix}_out_*]
+    set_input_delay  -clock clk -max 518.0 [get_ports "${prefix}_desc_valid ${prefix}_desc_data*"]
+    set_input_delay  -clock clk -min 0.0   [get_ports "${prefix}_desc_valid ${prefix}_desc_data*"]
+    set_output_delay -clock clk -max 518.0 [get_ports ${prefix}_desc_ready]
+    set_output_delay -clock clk -min 0.0   [get_ports ${prefix}_desc_ready]
+    set_input_delay  -clock clk_ring -max 4000.0 [get_ports ${prefix}_ring_in_*]
+    set_input_delay  -clock clk_ring -min 0.0    [get_ports ${prefix}_ring_in_*]
+    set_output_delay -clock clk_ring -max 4000.0 [get_ports ${prefix}_ring_out_*]
+    set_output_delay -clock clk_ring -min 0.0    [get_ports ${prefix}_ring_out_*]
+
+    lappend groups [list $instance "element in"  -from "${prefix}_in_*"]
+    lappend groups [list $instance "element out" -to   "${prefix}_out_*"]
+    lappend groups [list $instance "descriptor"  -from "${prefix}_desc_valid ${prefix}_desc_data*"]
+    lappend groups [list $instance "desc_ready"  -to   "${prefix}_desc_ready"]
+    lappend groups [list $instance "ring in"     -from "${prefix}_ring_in_*"]
+    lappend groups [list $instance "ring out"    -to   "${prefix}_ring_out_*"]
+  }
+
+  puts [format "%-9s %-12s %-6s %-5s %10s %12s  %s" Instance Ports Corner Check "Slack (ps)" "Arrival (ps)" Endpoint]
+  set misses {}
+  set paths 0
+  foreach group $groups {
+    lassign $group instance label direction ports
+    foreach {delay check} {max setup min hold} {
+      set worst ""
+      foreach end [find_timing_paths $direction [get_ports $ports] -path_delay $delay \
+                     -group_path_count 1 -endpoint_path_count 1] {
+        if { $worst eq "" || [$end slack] < [$worst slack] } {
+          set worst $end
+        }
+      }
+      if { $worst eq "" } {
+        lappend misses "$instance $label: no constrained path for $check"
+        continue
+      }
+      incr paths
+      set slack [sta::format_time [$worst slack] 1]
+      puts [format "%-9s %-12s %-6s %-5s %10s %12s  %s" $instance $label $corner $check $slack \
+              [sta::format_time [$worst data_arrival_time] 1] [get_full_name [[$worst vertex] pin]]]
+      if { [$worst slack] < 0 } {
+        lappend misses "$instance $label: $check slack $slack ps"
+      }
+    }
+  }
+  report "port timing" $misses "$paths port paths timed on two instances, none negative"
+
+  # Worst element paths of the first instance in full, for the record
+  report_checks -from [get_ports p0_in_*] -path_delay min_max -format full -digits 1
+  report_checks -to [get_ports p0_out_*] -path_delay min_max -format full -digits 1
+  finish
+}
+
 # ==============================================================
 # Channels of the floorplan plan
 # ==============================================================
@@ -243,7 +381,6 @@ foreach mterm [$master getMTerms] {
   }
 }
 
-set instances {u_pimc_0 p0 u_pimc_1 p1}
 set ports [lmap name $shared {set name}]
 set declarations [lmap name $shared {format "  input %s;" $name}]
 set bodies {}
@@ -275,137 +412,25 @@ close $out
 # Port timing of each instance at SS and FF
 # ==============================================================
 
-define_corners ss ff
+# The corner sessions write their own verdicts; a session that fails or
+# cannot run fails the check
+foreach corner {ss ff} {
+  set status [catch {
+    exec env PIMC_ABSTRACT_CORNER=$corner openroad -no_init -no_splash -threads 1 \
+      -exit [file normalize [info script]] 2>@1
+  } output]
+  puts $output
+  if { $status } {
+    lappend failed "port timing at $corner"
+  }
+}
+
+# Instances from the abstract alone, for the routing
 if { [catch {
-  read_liberty -corner ss $::env(PIMC_ABSTRACT_LIB_SS)
-  read_liberty -corner ff $::env(PIMC_ABSTRACT_LIB_FF)
   read_verilog $netlist
   link_design pimc_pair
 } message] } {
-  stop liberty "cannot link the pair of instances: $message"
-}
-
-# Every signal pin of the abstract must have a port in both views
-set misses {}
-foreach library [get_libs *] {
-  set cell [$library find_liberty_cell pimc]
-  if { $cell eq "NULL" } {
-    lappend misses "[$library name] has no cell pimc"
-    continue
-  }
-  foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] ni {POWER GROUND} && [$cell find_liberty_port [$mterm getName]] eq "NULL" } {
-      lappend misses "[$library name]: no port for LEF pin [$mterm getName]"
-    }
-  }
-}
-report liberty $misses "[llength [get_libs *]] views, each with a port for all $signal_pins signal pins"
-
-# Insertion delay of each clock as the views state it
-set misses {}
-foreach {corner variable} {ss PIMC_ABSTRACT_LIB_SS ff PIMC_ABSTRACT_LIB_FF} {
-  set library_file [open $::env($variable)]
-  set text [read $library_file]
-  close $library_file
-  foreach clock {clk clk_ring} {
-    set delays {}
-    set start [string first "pin(\"$clock\")" $text]
-    if { $start >= 0 } {
-      set body [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
-      foreach {match values} [regexp -all -inline {_clock_tree_path;.*?values\("([-0-9.]+)"\)} $body] {
-        lappend delays $values
-      }
-      foreach {match values} [regexp -all -inline {_clock_tree_path;.*?cell_fall.*?values\("([-0-9.]+)"\)} $body] {
-        lappend delays $values
-      }
-    }
-    if { [llength $delays] == 0 } {
-      lappend misses "$corner view states no insertion delay for $clock"
-      continue
-    }
-    set delays [lsort -real $delays]
-    puts [format "note: %s insertion delay of %s %.1f to %.1f ps" $corner $clock [lindex $delays 0] [lindex $delays end]]
-  }
-}
-report "insertion delay" $misses "both views state the insertion delay of clk and clk_ring"
-
-# External delays are the specification's port budgets. The clocks stay
-# ideal, so the timer takes the insertion delay of the views off each
-# clock pin, as at a top whose tree is balanced to it; the slack is then
-# the margin of each port against that top.
-set_cmd_units -time ps -capacitance fF
-create_clock -name clk      -period 941.0  [get_ports clk]
-create_clock -name clk_ring -period 8000.0 [get_ports clk_ring]
-set_clock_uncertainty -setup 28.0 [all_clocks]
-set_clock_uncertainty -hold   8.0 [all_clocks]
-set_clock_groups -asynchronous -group clk -group clk_ring
-
-set groups {}
-foreach {instance prefix} $instances {
-  set_case_analysis 0 [get_ports "${prefix}_scan_en ${prefix}_test_mode"]
-  set_load 4.0 [get_ports "${prefix}_out_* ${prefix}_desc_ready ${prefix}_ring_out_*"]
-
-  set_input_delay  -clock clk -max 376.0 [get_ports ${prefix}_in_*]
-  set_input_delay  -clock clk -min 0.0   [get_ports ${prefix}_in_*]
-  set_output_delay -clock clk -max 423.0 [get_ports ${prefix}_out_*]
-  set_output_delay -clock clk -min 0.0   [get_ports ${prefix}_out_*]
-  set_input_delay  -clock clk -max 518.0 [get_ports "${prefix}_desc_valid ${prefix}_desc_data*"]
-  set_input_delay  -clock clk -min 0.0   [get_ports "${prefix}_desc_valid ${prefix}_desc_data*"]
-  set_output_delay -clock clk -max 518.0 [get_ports ${prefix}_desc_ready]
-  set_output_delay -clock clk -min 0.0   [get_ports ${prefix}_desc_ready]
-  set_input_delay  -clock clk_ring -max 4000.0 [get_ports ${prefix}_ring_in_*]
-  set_input_delay  -clock clk_ring -min 0.0    [get_ports ${prefix}_ring_in_*]
-  set_output_delay -clock clk_ring -max 4000.0 [get_ports ${prefix}_ring_out_*]
-  set_output_delay -clock clk_ring -min 0.0    [get_ports ${prefix}_ring_out_*]
-
-  lappend groups [list $instance "element in"  -from "${prefix}_in_*"]
-  lappend groups [list $instance "element out" -to   "${prefix}_out_*"]
-  lappend groups [list $instance "descriptor"  -from "${prefix}_desc_valid ${prefix}_desc_data*"]
-  lappend groups [list $instance "desc_ready"  -to   "${prefix}_desc_ready"]
-  lappend groups [list $instance "ring in"     -from "${prefix}_ring_in_*"]
-  lappend groups [list $instance "ring out"    -to   "${prefix}_ring_out_*"]
-}
-
-proc worst_path {direction ports corner delay} {
-  set ends [find_timing_paths $direction [get_ports $ports] -corner $corner -path_delay $delay \
-              -group_path_count 1 -endpoint_path_count 1]
-  set worst ""
-  foreach end $ends {
-    if { $worst eq "" || [$end slack] < [$worst slack] } {
-      set worst $end
-    }
-  }
-  return $worst
-}
-
-puts ""
-puts [format "%-9s %-12s %-6s %-5s %10s %12s  %s" Instance Ports Corner Check "Slack (ps)" "Arrival (ps)" Endpoint]
-set misses {}
-set paths 0
-foreach group $groups {
-  lassign $group instance label direction ports
-  foreach {corner delay check} {ss max setup ff max setup ss min hold ff min hold} {
-    set end [worst_path $direction $ports $corner $delay]
-    if { $end eq "" } {
-      lappend misses "$instance $label: no constrained path for $check at $corner"
-      continue
-    }
-    incr paths
-    set slack [sta::format_time [$end slack] 1]
-    puts [format "%-9s %-12s %-6s %-5s %10s %12s  %s" $instance $label $corner $check $slack \
-            [sta::format_time [$end data_arrival_time] 1] [get_full_name [[$end vertex] pin]]]
-    if { [$end slack] < 0 } {
-      lappend misses "$instance $label: $check slack $slack ps at $corner"
-    }
-  }
-}
-puts ""
-report "port timing" $misses "$paths port paths timed on two instances at SS and FF, none negative"
-
-# Worst element paths in full, for the record
-foreach {instance prefix} $instances {
-  report_checks -from [get_ports ${prefix}_in_*] -corner ss -path_delay max -format full -digits 1
-  report_checks -to [get_ports ${prefix}_out_*] -corner ss -path_delay max -format full -digits 1
+  stop netlist "cannot link the pair of instances: $message"
 }
 
 # ==============================================================
