@@ -87,16 +87,83 @@ foreach inst $changed {
     }
   }
 }
-puts "eco: [dict size $touched] nets to reroute"
-dict for {name net} $touched {
+puts "eco: [dict size $touched] nets of new or resized cells to reroute"
+
+# A new cell beside an unchanged one can take its pins' access points, and
+# the router then stops on DRT-1231 at a net that was not touched (run r11,
+# u_ring_node.write_data[8] SI). The signal nets of the cells that abut a
+# new or resized cell in its row are rerouted too; clock nets keep their
+# wires unless the router names one of their pins.
+set neighbours 0
+set site [[lindex [$block getRows] 0] getSite]
+set reach [expr { 2 * [$site getWidth] }]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" } {
+    continue
+  }
+  dict lappend by_row [[$inst getBBox] yMin] $inst
+}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $reach }]
+  set x1 [expr { [$box xMax] + $reach }]
+  if { ![dict exists $by_row [$box yMin]] } {
+    continue
+  }
+  foreach other [dict get $by_row [$box yMin]] {
+    set obox [$other getBBox]
+    if { [$obox xMax] < $x0 || [$obox xMin] > $x1 || $other eq $inst } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { ![dict exists $touched [$net getName]] } {
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco: $neighbours signal nets of abutting cells to reroute as well"
+
+proc eco_free_net { net } {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
+dict for {name net} $touched {
+  eco_free_net $net
+}
 global_route -end_incremental
 global_connect
-detailed_route -droute_end_iter 64 -verbose 1
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+
+# Should the router still find a pin without an access point, that pin's
+# net loses its wires as well and the route runs again, at most three times
+set attempt 0
+while { 1 } {
+  incr attempt
+  if { ![catch { detailed_route -droute_end_iter 64 -verbose 1 } message] } {
+    break
+  }
+  if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin] } {
+    error "eco: detailed route stopped (attempt $attempt): $message"
+  }
+  set iterm [$block findITerm $pin]
+  if { $iterm eq "NULL" } {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+  }
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    error "eco: detailed route stopped on $pin, whose net is not found: $message"
+  }
+  puts "eco: attempt $attempt stopped on DRT-1231 at $pin; its net [[$iterm getNet] getName] is rerouted"
+  eco_free_net [$iterm getNet]
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
