@@ -112,6 +112,12 @@ export POST_CTS_TCL           = $(PIMC_FLOW_DIR)/cts_repair.tcl
 # hold inside a block some 5 ps worse than the block alone.
 export HOLD_SLACK_MARGIN      = 25
 export SETUP_SLACK_MARGIN     = 45
+# Margins of every repair_design, in percent of the libraries' limits. Run
+# r11 left 74 data pins over the 320 ps transition limit at SS once routed
+# (worst 404 ps, 26% over), on nets that the global route's estimate held
+# inside the limit; the timing ECO mends the few that remain.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # ==============================================================
 # Routing

@@ -308,7 +308,7 @@ module pimc_apply (
   end
 
   // ============================================================
-  // Stage 3: weight register and Booth digits
+  // Stage 3: weight register, Booth digits and partial products
   // ============================================================
 
   // The macro holds its output for one cycle only, so the word is taken
@@ -325,11 +325,8 @@ module pimc_apply (
   logic [75:0] s3_weight;
   logic [1:0]  unused_weight_bits;
 
-  // Booth controls per part, product and digit
-  logic [1:0][PRODUCTS-1:0][DIGITS-1:0] s3_booth_one;
-  logic [1:0][PRODUCTS-1:0][DIGITS-1:0] s3_booth_two;
-  logic [1:0][PRODUCTS-1:0][DIGITS-1:0] s3_booth_invert;
-  logic [1:0][2:0]                      s3_top_inverts;
+  // Partial product rows per part
+  logic [1:0][PP_ROWS-1:0][WIDTH-1:0] s3_products;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -359,11 +356,15 @@ module pimc_apply (
     end
   end
 
-  // Booth encoding
-  // A disabled element gets a zero basis, so its correction is zero.
-  // Each part has its own copy of the controls, so that one register
-  // drives one row. The copies carry keep, because synthesis would
-  // merge equal registers.
+  // Weight of the element in stage 2: the word just read, or the one kept
+  logic [75:0] weight;
+
+  assign weight = s2_read_issued ? wgt_rdata[75:0] : s3_weight;
+
+  // Booth encoding and partial products
+  // A disabled element gets a zero basis, so its correction is zero. The
+  // rows are selected in this stage, so that the stage holds the Booth
+  // recoding and the selection, and stage 4 the carry-save levels.
   logic [35:0] enabled_basis_i;
   logic [35:0] enabled_basis_q;
 
@@ -374,11 +375,17 @@ module pimc_apply (
     // Products of each part
     //   in-phase:   b_ki * m_ki  and  -(b_kq * m_kq)
     //   quadrature: b_ki * m_kq  and  b_kq * m_ki
+    // The inversion bit of digit j sits at bit 2j of row j+1, which is
+    // zero there. Those of the top digits are counted into one row.
+    logic [WIDTH-1:0] products [PP_ROWS];
+
     for (genvar product = 0; product < PRODUCTS; product++) begin : g_product
-      localparam int REGRESSOR = product / 2;
-      localparam bit Q_BASIS   = (product % 2) == 1;
-      localparam bit NEGATE    = (part == 0) && Q_BASIS;
-      localparam int BASIS_LSB = 12 * REGRESSOR;
+      localparam int REGRESSOR  = product / 2;
+      localparam bit Q_BASIS    = (product % 2) == 1;
+      localparam bit NEGATE     = (part == 0) && Q_BASIS;
+      localparam int BASIS_LSB  = 12 * REGRESSOR;
+      localparam bit Q_WEIGHT   = (part == 0) ? Q_BASIS : !Q_BASIS;
+      localparam int WEIGHT_LSB = 24 * REGRESSOR + (Q_WEIGHT ? 12 : 0);
 
       logic [11:0] basis;
 
@@ -389,11 +396,18 @@ module pimc_apply (
       end
 
       for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-        (* keep *)
-        always_ff @(posedge clk) begin
-          s3_booth_one[part][product][digit]    <= booth_one(booth_digit(basis, digit));
-          s3_booth_two[part][product][digit]    <= booth_two(booth_digit(basis, digit));
-          s3_booth_invert[part][product][digit] <= booth_invert(booth_digit(basis, digit), NEGATE);
+        logic             one;
+        logic             two;
+        logic             invert;
+        logic [WIDTH-1:0] row;
+        assign one    = booth_one(booth_digit(basis, digit));
+        assign two    = booth_two(booth_digit(basis, digit));
+        assign invert = booth_invert(booth_digit(basis, digit), NEGATE);
+        assign row    = booth_row(one, two, invert, weight[WEIGHT_LSB +: 12]) << (2 * digit);
+        if (digit == 0) begin : g_first
+          assign products[DIGITS * product + digit] = row;
+        end else begin : g_next
+          assign products[DIGITS * product + digit] = row | (WIDTH'(g_digit[digit - 1].invert) << (2 * digit - 2));
         end
       end
     end
@@ -401,13 +415,17 @@ module pimc_apply (
     // Inversion bits of the top digits
     localparam bit NEGATE_Q = part == 0;
 
+    assign products[PP_ROWS - 1] = WIDTH'(3'(enabled_basis_i[11])
+                                        + 3'(enabled_basis_q[11] ^ NEGATE_Q)
+                                        + 3'(enabled_basis_i[23])
+                                        + 3'(enabled_basis_q[23] ^ NEGATE_Q)
+                                        + 3'(enabled_basis_i[35])
+                                        + 3'(enabled_basis_q[35] ^ NEGATE_Q)) << (2 * DIGITS - 2);
+
     always_ff @(posedge clk) begin
-      s3_top_inverts[part] <= 3'(enabled_basis_i[11])
-                            + 3'(enabled_basis_q[11] ^ NEGATE_Q)
-                            + 3'(enabled_basis_i[23])
-                            + 3'(enabled_basis_q[23] ^ NEGATE_Q)
-                            + 3'(enabled_basis_i[35])
-                            + 3'(enabled_basis_q[35] ^ NEGATE_Q);
+      for (int row = 0; row < PP_ROWS; row++) begin
+        s3_products[part][row] <= products[row];
+      end
     end
   end
 
@@ -420,36 +438,12 @@ module pimc_apply (
   assign shift = ~s3_weight[75:72] & {4{s3_enable}};
 
   // ============================================================
-  // Stage 4: partial products and first compression levels
+  // Stage 4: first compression levels
   // ============================================================
 
   logic [1:0][S4_ROWS-1:0][WIDTH-1:0] compressed;
 
   for (genvar part = 0; part < 2; part++) begin : g_s4_part
-
-    // Partial products
-    // The inversion bit of digit j sits at bit 2j of row j+1, which is
-    // zero there. Those of the top digits are counted into one row.
-    logic [WIDTH-1:0] products [PP_ROWS];
-
-    for (genvar product = 0; product < PRODUCTS; product++) begin : g_product
-      localparam int  REGRESSOR  = product / 2;
-      localparam bit  Q_BASIS    = (product % 2) == 1;
-      localparam bit  Q_WEIGHT   = (part == 0) ? Q_BASIS : !Q_BASIS;
-      localparam int  WEIGHT_LSB = 24 * REGRESSOR + (Q_WEIGHT ? 12 : 0);
-
-      for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-        logic [WIDTH-1:0] row;
-        assign row = booth_row(s3_booth_one[part][product][digit], s3_booth_two[part][product][digit], s3_booth_invert[part][product][digit], s3_weight[WEIGHT_LSB +: 12]) << (2 * digit);
-        if (digit == 0) begin : g_first
-          assign products[DIGITS * product + digit] = row;
-        end else begin : g_next
-          assign products[DIGITS * product + digit] = row | (WIDTH'(s3_booth_invert[part][product][digit - 1]) << (2 * digit - 2));
-        end
-      end
-    end
-
-    assign products[PP_ROWS - 1] = WIDTH'(s3_top_inverts[part]) << (2 * DIGITS - 2);
 
     // Carry-save levels
     for (genvar level = 0; level < S4_LEVELS; level++) begin : g_level
@@ -458,7 +452,9 @@ module pimc_apply (
       logic [WIDTH-1:0] rows [COUNT];
       logic [WIDTH-1:0] next [tree_rows(PP_ROWS, level + 1)];
       if (level == 0) begin : g_first
-        assign rows = products;
+        for (genvar row = 0; row < COUNT; row++) begin : g_row
+          assign rows[row] = s3_products[part][row];
+        end
       end else begin : g_later
         assign rows = g_level[level - 1].next;
       end
