@@ -134,9 +134,10 @@ s1     input register of the element, with the slot toggle, the bank switch,
 s2     weight macro read, the macro having sampled the address at the end of
        s1, with the element carried alongside
 s3     weight register, loaded from ``rd_out`` only in the cycle after a
-       read and held otherwise, and the Booth digits of the basis regressors
-s4     partial products of the three complex multiplies and the first
-       carry-save levels
+       read and held otherwise; the Booth digits of the basis regressors and
+       the partial products of the three complex multiplies, selected from
+       the word just read or, without a read, from the weight register
+s4     the first five carry-save levels of the partial products
 s5     remaining reduction and carry-propagate additions (27 bits)
 s6     exponent shift, rounding, subtraction and saturation into the output
        register
@@ -152,11 +153,12 @@ that of the last read, which is at most once in 12 elements.
 The stage report sets aside the paths that start at an SRAM output, which
 are the weight read into s3. A path that ends at an SRAM input ends the
 stage of the registers that drive it, so s1 and s2 are judged by their paths
-to the weight address and enable. Every stage, s3 included with its Booth
-recoding of the basis, must use at least half the period at SS. The
-recoding alone is about 390 ps at SS, so s3 is short until the partial
-product selection moves from s4 into s3, which keeps the latency at six
-cycles.
+to the weight address and enable. Every stage, s3 included, must use at
+least half the period at SS. The Booth recoding alone took 416.5 ps routed
+at SS (run r11), so the partial product selection is made in s3 as well,
+at the same latency of six cycles; s4 keeps the carry-save levels (769 ps
+with the selection in r11). The selection reads the macro's output in the
+cycle after a read, so that path starts at an SRAM output.
 
 Estimation path
 ---------------

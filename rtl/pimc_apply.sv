@@ -64,8 +64,14 @@ module pimc_apply (
   localparam int PRODUCTS   = 6;
   localparam int DIGITS     = 6;
   localparam int PP_ROWS    = PRODUCTS * DIGITS + 1;
+  // Rows of the s3 register, padded with zero rows to whole groups of
+  // three, so that the first level of s4 passes none of them through and
+  // no other net name stands for a whole stage register. Each of the last
+  // groups gets one zero row (source_row).
+  localparam int S3_ROWS    = 3 * ((PP_ROWS + 2) / 3);
+  localparam int S3_PADS    = S3_ROWS - PP_ROWS;
   localparam int S4_LEVELS  = 5;
-  localparam int S4_ROWS    = tree_rows(PP_ROWS, S4_LEVELS);
+  localparam int S4_ROWS    = tree_rows(S3_ROWS, S4_LEVELS);
   localparam int S5_LEVELS  = tree_levels(S4_ROWS);
   localparam int SUM_LEVELS = $clog2(WIDTH);
 
@@ -81,6 +87,21 @@ module pimc_apply (
       count = (count / 3) * 2 + (count % 3);
     end
     return count;
+  endfunction
+
+  // Partial product row held in row r of the s3 register, -1 for a zero row
+  function automatic int source_row(input int r);
+    int group;
+    int first_padded;
+    group        = r / 3;
+    first_padded = S3_ROWS / 3 - S3_PADS;
+    if (group < first_padded) begin
+      return r;
+    end else if (r % 3 == 2) begin
+      return -1;
+    end else begin
+      return 3 * first_padded + 2 * (group - first_padded) + r % 3;
+    end
   endfunction
 
   function automatic int tree_levels(input int rows);
@@ -326,7 +347,7 @@ module pimc_apply (
   logic [1:0]  unused_weight_bits;
 
   // Partial product rows per part
-  logic [1:0][PP_ROWS-1:0][WIDTH-1:0] s3_products;
+  logic [1:0][S3_ROWS-1:0][WIDTH-1:0] s3_products;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -415,16 +436,25 @@ module pimc_apply (
     // Inversion bits of the top digits
     localparam bit NEGATE_Q = part == 0;
 
-    assign products[PP_ROWS - 1] = WIDTH'(3'(enabled_basis_i[11])
-                                        + 3'(enabled_basis_q[11] ^ NEGATE_Q)
-                                        + 3'(enabled_basis_i[23])
-                                        + 3'(enabled_basis_q[23] ^ NEGATE_Q)
-                                        + 3'(enabled_basis_i[35])
-                                        + 3'(enabled_basis_q[35] ^ NEGATE_Q)) << (2 * DIGITS - 2);
+    logic [2:0] top_inverts;
 
-    always_ff @(posedge clk) begin
-      for (int row = 0; row < PP_ROWS; row++) begin
-        s3_products[part][row] <= products[row];
+    assign top_inverts = 3'(enabled_basis_i[11])
+                       + 3'(enabled_basis_q[11] ^ NEGATE_Q)
+                       + 3'(enabled_basis_i[23])
+                       + 3'(enabled_basis_q[23] ^ NEGATE_Q)
+                       + 3'(enabled_basis_i[35])
+                       + 3'(enabled_basis_q[35] ^ NEGATE_Q);
+
+    assign products[PP_ROWS - 1] = WIDTH'(top_inverts) << (2 * DIGITS - 2);
+
+    for (genvar row = 0; row < S3_ROWS; row++) begin : g_row
+      localparam int SOURCE = source_row(row);
+      if (SOURCE < 0) begin : g_zero
+        assign s3_products[part][row] = '0;
+      end else begin : g_held
+        always_ff @(posedge clk) begin
+          s3_products[part][row] <= products[SOURCE];
+        end
       end
     end
   end
@@ -446,24 +476,27 @@ module pimc_apply (
   for (genvar part = 0; part < 2; part++) begin : g_s4_part
 
     // Carry-save levels
+    // The first level reads the stage registers directly, so that no other
+    // net name stands for them in the netlist.
     for (genvar level = 0; level < S4_LEVELS; level++) begin : g_level
-      localparam int COUNT  = tree_rows(PP_ROWS, level);
+      localparam int COUNT  = tree_rows(S3_ROWS, level);
       localparam int GROUPS = COUNT / 3;
-      logic [WIDTH-1:0] rows [COUNT];
-      logic [WIDTH-1:0] next [tree_rows(PP_ROWS, level + 1)];
+      logic [WIDTH-1:0] next [tree_rows(S3_ROWS, level + 1)];
       if (level == 0) begin : g_first
-        for (genvar row = 0; row < COUNT; row++) begin : g_row
-          assign rows[row] = s3_products[part][row];
+        for (genvar group = 0; group < GROUPS; group++) begin : g_group
+          assign next[2 * group]     = csa_sum(s3_products[part][3 * group], s3_products[part][3 * group + 1], s3_products[part][3 * group + 2]);
+          assign next[2 * group + 1] = csa_carry(s3_products[part][3 * group], s3_products[part][3 * group + 1], s3_products[part][3 * group + 2]);
         end
       end else begin : g_later
+        logic [WIDTH-1:0] rows [COUNT];
         assign rows = g_level[level - 1].next;
-      end
-      for (genvar group = 0; group < GROUPS; group++) begin : g_group
-        assign next[2 * group]     = csa_sum(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
-        assign next[2 * group + 1] = csa_carry(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
-      end
-      for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : g_pass
-        assign next[row - GROUPS] = rows[row];
+        for (genvar group = 0; group < GROUPS; group++) begin : g_group
+          assign next[2 * group]     = csa_sum(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+          assign next[2 * group + 1] = csa_carry(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+        end
+        for (genvar row = 3 * GROUPS; row < COUNT; row++) begin : g_pass
+          assign next[row - GROUPS] = rows[row];
+        end
       end
     end
 
