@@ -336,13 +336,15 @@ def measure(count_pins, body, propagated):
     """Stage figures from the timer's sections.
 
     Into the flip-flops the worst path from anywhere tells whether the
-    stage starts at a port or an SRAM read; only a stage started by
-    registers is judged there. Paths from the stage's own registers into
-    SRAM address, data and enable pins are register-to-register work that
-    the same cycle holds, so they are always judged."""
+    stage's worst path starts at a port or an SRAM read. Those are set
+    aside, and the stage is then judged by its worst path from registers,
+    if it has one: a stage that selects an SRAM's word with register data
+    (apply s3) is judged by its register work. Paths from the stage's own
+    registers into SRAM address, data and enable pins are register-to-
+    register work that the same cycle holds, so they are always judged."""
     markers = ("ANY", "REGISTERS", "TO_SRAM")
-    result = {"flop": None, "sram": None, "judged": None, "sram_reads": False,
-              "sram_ends": 0, "sram_macros": ""}
+    result = {"flop": None, "registers": None, "sram": None, "judged": None,
+              "sram_reads": False, "sram_ends": 0, "sram_macros": ""}
 
     if count_pins > 0:
         sram_paths = [line for line in body if line.startswith("SRAM_PATHS ")]
@@ -360,6 +362,10 @@ def measure(count_pins, body, propagated):
             kind = "register"
         if kind == "register":
             worst = first_path(section(body, "REGISTERS", markers)) or worst
+        else:
+            registers = first_path(section(body, "REGISTERS", markers))
+            if registers is not None:
+                result["registers"] = figures(registers, propagated, "register")
         result["flop"] = figures(worst, propagated, kind)
         result["sram_reads"] = int(sram_paths[0].split()[1]) > 0
 
@@ -375,7 +381,8 @@ def measure(count_pins, body, propagated):
             raise RuntimeError("SRAM inputs reached but no path reported")
         result["sram"] = figures(to_sram, propagated, "register")
 
-    candidates = [path for path in (result["flop"], result["sram"]) if path and path["kind"] == "register"]
+    candidates = [path for path in (result["flop"], result["registers"], result["sram"])
+                  if path and path["kind"] == "register"]
     if candidates:
         result["judged"] = max(candidates, key=lambda path: path["delay"])
     return result
@@ -453,6 +460,9 @@ def report(args, stages, session, measured, out):
             note = f"  [worst from {'an SRAM read' if path['kind'] == 'sram read' else 'a port'}, not judged]"
         elif path is result["sram"]:
             note = "  [ends at an SRAM input]"
+        elif path is result["registers"]:
+            source = "an SRAM read" if result["flop"]["kind"] == "sram read" else "a port"
+            note = f"  [from registers; the worst, {result['flop']['delay']:.1f} ps from {source}, set aside]"
         elif result["sram_reads"]:
             note = "  [SRAM reads also end here]"
         else:
