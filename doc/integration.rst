@@ -14,7 +14,7 @@ registers are specified in the interface document.
 Outline and pins
 ================
 
-The macro is 207.414 um wide and 270.000 um tall. Its core is inset by
+The macro is 209.088 um wide and 272.160 um tall. Its core is inset by
 2.16 um on every side. All signal pins are on M4 (west and east edges) or
 M5 (north and south edges), placed by edge as follows. Each group lies
 within the region given, measured along its edge from the macro's
@@ -23,11 +23,11 @@ lower-left corner.
 ==========================================  =====  =====  =====  =================
 Ports                                       Edge   Pins   Layer  Region (um)
 ==========================================  =====  =====  =====  =================
-``in_*``                                    west   124    M4     y 7.47 to 92.49
-``out_*``                                   east   52     M4     y 7.47 to 161.57
-``desc_*``                                  north  66     M5     x 107.77 to 156.51
-``ring_*``, ``clk_ring``, ``rst_ring_n``    north  20     M5     x 160.57 to 201.19
-``clk``, ``rst_n``, ``test_mode``,          south  20     M5     x 10.28 to 103.71
+``in_*``                                    west   124    M4     y 7.52 to 93.23
+``out_*``                                   east   52     M4     y 7.52 to 162.86
+``desc_*``                                  north  66     M5     x 108.64 to 157.78
+``ring_*``, ``clk_ring``, ``rst_ring_n``    north  20     M5     x 161.88 to 202.83
+``clk``, ``rst_n``, ``test_mode``,          south  20     M5     x 10.35 to 104.54
 ``scan_*``
 ==========================================  =====  =====  =====  =================
 
@@ -48,9 +48,9 @@ corner.
 =======  ============  ============  ===========  =========================================
 Channel  x from (um)   x to (um)     Width (um)   Over
 =======  ============  ============  ===========  =========================================
-1        7.472         30.064        22.592       ``u_acc_ram0`` and ``u_acc_ram1``
-2        81.136        103.728       22.592       ``u_acc_ram2`` and ``u_acc_ram3``
-3        167.728       190.320       22.592       ``u_wgt_ram1``
+1        7.344         30.128        22.784       ``u_acc_ram0`` and ``u_acc_ram1``
+2        81.904        104.688       22.784       ``u_acc_ram2`` and ``u_acc_ram3``
+3        169.328       192.112       22.784       ``u_wgt_ram1``
 =======  ============  ============  ===========  =========================================
 
 Each channel holds whole M7 tracks (64 nm pitch, offset 16 nm), so a top
@@ -217,22 +217,22 @@ Scan and test mode
 The macro is full scan with eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 run on ``clk`` and chain 7 on ``clk_ring``
 through the register ring, so no chain crosses between the clocks. Their
-lengths as built in run r11 (variant ``c1``) are given below.
+lengths as built in run r12 (variant ``base``) are given below.
 
 =====  ============  =======
 Chain  Clock         Flops
 =====  ============  =======
-0      ``clk``       1,094
-1      ``clk``       1,164
-2      ``clk``       1,106
-3      ``clk``       1,207
-4      ``clk``       1,174
-5      ``clk``       1,239
-6      ``clk``       1,152
+0      ``clk``       1,200
+1      ``clk``       1,251
+2      ``clk``       1,329
+3      ``clk``       1,315
+4      ``clk``       1,262
+5      ``clk``       1,416
+6      ``clk``       1,223
 7      ``clk_ring``  193
 =====  ============  =======
 
-The core chains are stitched at 1,067 flops each, and every register cloned
+The core chains are stitched at 1,176 or 1,177 flops each, and every register cloned
 for fanout after placement enters the chain right after its original, which
 makes them uneven. The SRAMs and the four flops of the two reset
 synchronizers are in no chain. Each scan flop passes the chain on from its
@@ -287,24 +287,24 @@ without derates, is given below. The views state it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
 ``clk_ring``, which equal the least and the largest figure of the table.
 
-The figures are from the routed design of run r11 (variant ``c1``), with its
-extracted parasitics. They rest on the typical-only SRAM clock pins, so they
-are estimates.
+The figures are from the routed design of run r12 (variant ``base``), with
+its extracted parasitics, as ``make view-compare`` gave them. They rest on
+the typical-only SRAM clock pins, so they are estimates.
 
 ============  ======  ======  =========  ==========  =========
 Clock         Corner  Sinks   Min (ps)   Mean (ps)   Max (ps)
 ============  ======  ======  =========  ==========  =========
-``clk``       SS      8,146   337.4      375.6       409.9
-``clk``       FF      8,146   216.7      252.0       288.7
-``clk_ring``  SS      195     142.3      153.3       164.2
-``clk_ring``  FF      195     89.2       100.4       110.3
+``clk``       SS      9,006   378.0      417.5       473.4
+``clk``       FF      9,006   249.3      280.3       332.1
+``clk_ring``  SS      195     140.3      152.1       173.0
+``clk_ring``  FF      195     89.2       97.3        105.1
 ============  ======  ======  =========  ==========  =========
 
 The top level must reach each clock pin the mean insertion delay ahead of
 its own registers of that clock, so that the macro's registers are clocked
 together with the top's, as the port budgets assume. A clock tree tool that
 balances to the ``max_clock_tree_path`` arc clocks the macro's mean register
-early by the difference of max and mean (34.3 ps for ``clk`` at SS), which
+early by the difference of max and mean (55.9 ps for ``clk`` at SS), which
 the top must then allow for at the ports.
 
 Accuracy of the views
@@ -338,30 +338,32 @@ The difference of the view from the macro for each group, as the check gives
 it, is given below. A negative figure for an input is time that the view
 leaves out of the requirement, and a positive early figure for an output
 means that the data can change that much sooner than the view states. The
-figures are from the routed design of run r11 with its parasitics.
+figures are from the routed design of run r12 with its parasitics. The
+largest difference of a single port is the early clock-to-output delay of
+``ring_out_valid`` at SS (+103.0 ps) and of ``out_valid`` at FF (+61.2 ps).
 
 ==========  ======================  =========  =========
 Ports       Figure                  SS (ps)    FF (ps)
 ==========  ======================  =========  =========
-``in_*``    input setup             -35.6      -20.4
-``in_*``    input hold              -23.9      -15.8
-``out_*``   clock to output, late   -1.4       -1.2
-``out_*``   clock to output, early  +23.2      +11.6
-``desc_*``  input setup             -32.8      -18.5
-``desc_*``  input hold              -25.9      -16.3
-``desc_*``  clock to output, late   -0.5       -0.5
-``desc_*``  clock to output, early  +116.3     +95.9
-``ring_*``  input setup             -37.3      -19.6
-``ring_*``  input hold              -10.4      -6.4
-``ring_*``  clock to output, late   -0.7       -0.7
-``ring_*``  clock to output, early  +12.2      +6.8
+``in_*``    input setup             -38.6      -22.3
+``in_*``    input hold              -26.8      -18.4
+``out_*``   clock to output, late   -0.4       -0.4
+``out_*``   clock to output, early  +17.0      +10.5
+``desc_*``  input setup             -32.6      -19.1
+``desc_*``  input hold              -27.7      -17.9
+``desc_*``  clock to output, late   -0.7       -0.6
+``desc_*``  clock to output, early  +78.7      +53.7
+``ring_*``  input setup             -33.7      -17.6
+``ring_*``  input hold              -14.4      -8.6
+``ring_*``  clock to output, late   -1.2       -1.0
+``ring_*``  clock to output, early  +13.0      +6.6
 ==========  ======================  =========  =========
 
 A top level that signs off with the views must therefore keep at least that
 much setup and hold slack at these ports, or time the macro flat with its
 netlist and SPEF, which keeps the derates and both paths of every output.
 Without the derates the views match the macro's input requirements and its
-insertion delay exactly, and its late clock-to-output delays within 1.4 ps. The check fails on views written this
+insertion delay exactly, and its late clock-to-output delays within 1.2 ps. The check fails on views written this
 way, and keeps failing until they carry the derates and the early
 clock-to-output delays.
 
@@ -370,9 +372,10 @@ Views
 
 The views are made by ``make views`` and are written to the variant's
 ``views`` folder in the build. The views in the repository's ``views``
-folder were made by run r11 (variant ``c1``) with ``flow/views.tcl`` of
-commit 6c18190, from the routed database of that run before its ECO, and ``make view-compare`` was
-run on them. The macro is not signed off, so they are not a release.
+folder were made by run r12 (variant ``base``) with ``flow/views.tcl`` of
+commit 5d80254, from the routed database of that run, and ``make
+view-compare`` was run on them. The macro is not signed off, so they are not
+a release.
 
 ================  ====================  ==================================================
 View              File                  Content
@@ -394,4 +397,4 @@ path passes through an SRAM, because every input is registered at the pins
 and every output comes from a register.
 
 The Liberty views list ``VDD`` and ``VSS`` as input pins without timing.
-Their cell area is the macro's outline, 56,002 um2.
+Their cell area is the macro's outline, 56,905 um2.
