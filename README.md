@@ -13,7 +13,7 @@ status are reached over a byte-serial register ring on its own 125 MHz clock.
 
 ![Routed design, signal and clock wiring without the supply grid](doc/images/pimc_routed.png)
 
-The picture shows the routed layout of run r11 (variant `c1`, `make
+The picture shows the routed layout of run r12 (variant `base`, `make
 picture-routed`), with the supply nets hidden. The three dark vertical strips
 are the M7 channels reserved for the SoC, over the accumulator pairs at the
 left and over the east weight bank. The four accumulator SRAMs stand in two
@@ -25,104 +25,122 @@ picture`) and the static drop of each rail in `doc/images/ir_vdd.png` and
 
 ## Targets and results
 
-The RTL is frozen at commit 3fe4df7 (see Status). Unless a row says
-otherwise, the figures come from run r11, variant `c1`: synthesis to
-detailed routing with the flow of commit 9594e25, the finish (with the grid
-ECO of 6c30efc) and the views with that of 6c18190, and the sign-off at
-6caf6da (`RECORD=1 scripts/signoff.sh c1`), with the verdict SIGNOFF FAIL. Records are in `runs/`. The SRAMs have
-typical-only timing views, so every timing figure is an estimate.
+The RTL is frozen at commit 5d80254 (see Status). Unless a row says
+otherwise, the figures come from run r12, variant `base`: synthesis to GDS
+and views from an empty build folder by `RECORD=1 make signoff` at that
+commit, and the sign-off of the same build at commit a4d6525, which holds
+the rebuilt views (`signoff run signoff/pimc.toml -D variant=base
+--record`, started again by hand; `runs/r12_apply_s3_run.rst`). Its verdict
+is SIGNOFF FAIL, 27 checks passed, failed `goals` (die area), open `rtl`.
+Records are in `runs/`. The SRAMs have typical-only timing views, so every
+timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +11.7 ps, both modes, extracted | r11 |
-| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +15.2 ps | r11 |
+| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +24.9 ps, both modes, extracted | r12 |
+| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +8.6 ps (SRAM address, `u_repl_ram`) | r12 |
 | Throughput | one element per cycle | 1.0 elements per cycle | bench `workload` |
 | Apply latency | constant, at most 8 cycles | 6 cycles | bench `workload` |
 | Solve time | at most 30,000 cycles after the last symbol-12 element | 24,423 cycles in the bench; 24,576, 16,327, 16,328 and 16,332 at 1 to 4 lanes in the solve unit bench, against 29,988 | bench `workload`, `tests/solve/run.sh` |
-| Size | about 50,000 cells, limit 100,000 | 66,962 synthesized, 75,840 routed (without fill and taps), `SOLVE_LANES` 1 | r11 |
-| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.4 x 270.0 um die (56,002 um2), 52.6% at start | r11 |
-| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r11 |
-| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,173 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r11 |
-| SLVT share | at most 35% of cells | 14.6% | r11 |
-| Pipeline stages | shallowest stage of each pipeline at least half the period | apply s3 416.5 ps (**missed**), multiply-accumulate 776.9 ps, conversion 752.1 ps, reciprocal 481.3 ps, routed at SS | r11 |
-| Datapath fanout | at most 32 loads after routing | 0 registers above 32 (largest 32), registers cloned by location | r11 |
-| Clock tree | built; port registers near the mean arrival | `clk` skew 55.3 ps at SS and 54.9 ps at FF, all 8,146 sinks within 30 ps of the SS mean; `clk_ring` 12.1 and 15.0 ps | r11 |
-| Clock slew | at most 0.32 ns | worst clock pin 120.5 ps; the SRAM clock gates (`ICGx4`) 119.5 ps | r11 |
-| Slew, every net | at most 0.32 ns | 74 pins over at SS, worst 0.404 ns (**missed**, ECO under way) | r11 |
-| Static IR drop | at most 3% per rail | VDD 1.51% (10.6 mV), VSS 1.61% (11.3 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r11 |
-| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r11 |
-| Scan | full scan, separate chains per clock | 7 chains of 1,094 to 1,239 flops on `clk`, 1 of 193 on `clk_ring`; shift passes on the final netlist | r11 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 caught; the two left change no output (test plan) | sign-off `mutants` |
-| Coverage | 90% of lines and branches | lines 99.7%, branches 98.7% | sign-off `coverage` |
-| Gate-level bench | every run on the synthesized and final netlists | 20 of 20 | r11 |
-| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit) | r11 |
-| Power | for the IR analysis | 48.1 mW | r11 |
+| Size | about 50,000 cells, limit 100,000 | 70,695 synthesized, 81,752 routed (without fill and taps), 64,280 without buffers and ties, `SOLVE_LANES` 1 | r12 |
+| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 209.1 x 272.2 um die (56,905 um2, **missed**), 52.65% at start | r12 |
+| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r12 |
+| M7 reservation | one third of the M7 tracks | three channels of 1,068 of 3,200 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r12 |
+| SLVT share | at most 35% of cells | 14.25% (11,646 of 81,752) | r12 |
+| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 623.3 ps (s6; s3 733.3 ps), multiply-accumulate 759.2 ps, conversion 777.2 ps, reciprocal 503.6 ps, routed at SS | r12 |
+| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location | r12 |
+| Clock tree | built; port registers near the mean arrival | `clk` skew 75.3 ps in the sign-off; port registers within 18.3 ps of the mean (limit 47.1) | r12 |
+| Clock slew | at most 0.32 ns | worst clock pin 35.7 ps at TT in the sign-off's clock check (its limit 60 ps); every pin within 0.32 ns at SS | r12 |
+| Slew, every net | at most 0.32 ns | 0 pins over at SS, worst 0.311 ns | r12 |
+| Static IR drop | at most 3% per rail | VDD 1.14% (8.0 mV), VSS 1.50% (10.5 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r12 |
+| Routing, DRC, LVS | clean | no router violation; DRC passes (118 of 588 windows drawn); LVS passes (SRAMs by their LEF pins) | r12 |
+| Scan | full scan, separate chains per clock | 7 chains of 1,200 to 1,416 flops on `clk`, 1 of 193 on `clk_ring`; shift passes on the final netlist | r12 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 caught; the two left change no output (test plan) | r12 |
+| Coverage | 90% of lines and branches | lines 99.7%, branches 98.7% | r12 |
+| Gate-level bench | every run on the synthesized and final netlists | passes | r12 |
+| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit) | r12 |
+| Power | for the IR analysis | 53.0 mW | r12 |
+
+Stage report of r12 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
+
+```
+apply  s3  1066 regs  733.3 ps  u_apply.s2_read_issued -> u_apply.s3_products[1767]  [from registers; the worst, 686.5 ps from an SRAM read, set aside]
+apply  s4   302 regs  769.4 ps  u_apply.s3_products[1078] -> u_apply.s4_rows[205]
+Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
+  apply s6 623.3 ps ok; multiply-accumulate s4 759.2 ps ok; conversion s3 777.2 ps ok; reciprocal divisor 503.6 ps ok
+```
 
 ## Status
 
-The macro is not signed off. Run r11 gave SIGNOFF FAIL with 24 checks
-passed: lock, rebuilt, size, placement, structure, grid, design, parasitics,
-bench, crossings, corners, LVS, constrained, clocks, sdc, exceptions, equiv,
-macros, coverage, power, gatesim, mutants, DRC and goals. Of the six that
-failed, routing, IR drop, slack and record failed only because their
-pending rows from run r09 no longer had a miss under them; those rows are
-removed. Electrical (74 pins above the 0.32 ns slew limit at SS) and rtl
-fail on their own. The rtl check cannot match the registers that cloning by
-location adds, although the final netlist equals the synthesized one
-(`equiv`) and passes every bench run (`gatesim`); it is listed in
-`signoff/pending` with a reason that starts with 'tool:', and no own check
-of the project compares the RTL with a netlist. Of the own checks, the stage
-report (apply s3), the view comparison (views without derates and without an
-early clock-to-output delay) and the parasitic comparison (a script error,
-since fixed) failed; floorplan, routed layout, fanout, SLVT, clock report,
-scan shift and the four-state run pass.
+The macro is not signed off, and release 1.0 is not made (`doc/release_notes.rst`).
+Run r12 gave SIGNOFF FAIL with 27 checks passed: lock, rebuilt, placement,
+size, structure, design, grid, crossings, electrical, parasitics, slack,
+corners, LVS, coverage, bench, equiv, power, clocks, constrained,
+exceptions, sdc, macros, IR, routing, gatesim, mutants and DRC. Two did
+not pass:
+- goals: the die is 56,905 um2 against the ceiling of 56,500. The floorplan
+  generator sizes the core for 53% starting utilization of the synthesized
+  netlist at 1.3:1 and snaps its height up to the row grid, and the apply
+  change below added 495 um2 of cells. This was found while the sign-off
+  ran; the row added then to `signoff/pending` was not read by that run.
+- rtl (open, with a reason that starts with 'tool:'): the check cannot
+  match the registers that cloning by location adds, although the final
+  netlist equals the synthesized one (`equiv`) and passes every bench run
+  (`gatesim`). It was tried again with signoff 1.6d on runs r11 and r12
+  with the same result. No own check of the project compares the RTL with
+  a netlist.
 
-RTL freeze is declared at commit 3fe4df7: the RTL (`rtl/`) and
-`design.json` have not changed since, and later changes to them need a
-reason from a report, a review or a failing test. The short apply s3 stage
-needs one: the partial product selection moves from s4 into s3, at the same
-six-cycle latency.
+Of the own checks in `scripts/signoff.sh`, floorplan, routed layout,
+fanout, SLVT, stage report, clock report, scan shift, four-state and the
+parasitic comparison pass; the view comparison fails as listed below. The
+abstract check ran on r12's views separately (see below).
 
-`make ci` passed in a fresh clone with an empty home at commit 6c30efc (ten
-steps in about 29 minutes at low priority beside a detailed route): lock,
-model tests, unit benches (the solve bench at one to four lanes), the
-`design`, `bench`, `coverage` and `mutants` groups of the sign-off, the flow
-through global placement with the floorplan and placed-design checks, and
-`signoff run --early`.
+RTL freeze is declared at commit 5d80254: the RTL (`rtl/`) and
+`design.json` have not changed since, and later changes need a reason from
+a report, a review or a failing test. Its one change against the freeze of
+3fe4df7 moves the apply's partial product selection from s4 into s3 at the
+same six-cycle latency, because the stage report gave apply s3 416.5 ps in
+r11. The bench, the apply unit bench and the sign-off groups design, bench,
+coverage and mutants pass on it; the arithmetic and the model are
+unchanged.
 
-Closed in run r11, each at its cause (`runs/r11_closure_run.rst`):
-- routed setup and hold, with repair margins of 45 ps and 25 ps in the tree
-  step and global routing;
-- the SRAM clock gates, now `ICGx4`, at 119.5 ps against 472 ps in r09;
-- the datapath fanout, by cloning registers by location at placement;
-- the static IR drop, by feeding each bump as a 16 um pad and halving the
-  pitch of the M8 and M9 straps on the routed block (`flow/grid_eco.tcl`),
-  after the old feed points were found to miss their straps beside the
-  middle channel;
-- the router violations at the stacked SRAMs, by a 0.096 um gap derived
-  from the M4 rules, and detailed routing from 3 h 13 min to 1 h 53 min;
-- `clk` skew from 80.2 ps to 55.3 ps at SS.
+`make ci` passed in a fresh clone with an empty home at commit 5d80254 (ten
+steps in about 29 minutes at low priority beside a detailed route): lock
+(nothing to compare in the clone), model tests, unit benches (the solve
+bench at one to four lanes), the `design`, `bench`, `coverage` and
+`mutants` groups of the sign-off, the flow through global placement with
+the floorplan and placed-design checks, and `signoff run --early`.
+
+Closed in run r12, each at its cause (`runs/r12_apply_s3_run.rst`):
+- the apply s3 stage, 733.3 ps against 416.5 ps in r11, by the partial
+  product selection in s3;
+- transitions at SS, 0 pins over against 74 in r11, by a 20% transition
+  and load margin in every `repair_design` of the flow;
+- the stage report no longer leaves a stage unjudged when its worst path
+  starts at an SRAM read.
+
+Closed in run r11 and kept in r12: routed setup and hold with repair
+margins; the SRAM clock gates (`ICGx4`); the datapath fanout by cloning;
+the static IR drop with 16 um bump pads and the M8/M9 grid ECO; the stacked
+SRAM gap.
 
 Open:
-- 74 pins above the slew limit at SS; the timing ECO with `repair_design`
-  on the extracted parasitics is the fix; its run on r11 (variant
-  `c1_eco`) repaired the 79 violations it found, but its detailed route
-  stopped on a pin without an access point on a net it had not touched
-  (DRT-1231), so `flow/eco.tcl` must also free such nets;
-- the apply s3 stage (416.5 ps against 470.5 ps), an RTL change;
-- the rtl check's matching of cloned registers (tool limit, see above);
+- the die area goal (above);
+- the rtl check's matching of cloned registers (tool limit, above);
+- `clk` skew is 75.3 ps in the sign-off, against 55.3 ps in r11; the tree
+  step read 99.4 ps, with the weight macros' clock gates and ten gated
+  groups latest; its cause is not found;
 - the Liberty views carry no derates and only the late clock-to-output
   delay, so the top must keep those margins or time the macro flat
   (`doc/integration.rst`);
+- the timing ECO (`make eco`) has no completed run: on r11 it passed the
+  first two router passes with the DRT-1231 fix and was stopped in the
+  third to free memory for r12's router;
 - the review findings S2 and S3 are settled by stating the behaviour in the
   interface document, and their recommended RTL fixes are open; S1 and S4
   are settled in the specification without an RTL change;
-- the top-level acceptance check of the abstract (`make abstract-check`,
-  run r10) passes on development views and fails on an abstract with an M7
-  obstruction in a channel; on r11's views its geometry and port timing
-  pass, and its route of the channel nets had not finished;
-- the design is about a third over the planned 50,000 cells, mostly in the
-  solver and the accumulation;
+- the design is about two fifths over the planned 50,000 cells, mostly in
+  the solver and the accumulation;
 - the four-state run uses the synthesized netlist, because Icarus cannot
   compile two constructs of `rtl/pimc_ldl.sv`;
 - detailed routing still spends most of its first passes on end-of-line
