@@ -12,3 +12,4 @@ Mummichog-PIMC is the uplink PIM canceller hard macro for ASAP7 at
    interface
    design_review
    integration
+   release_notes

@@ -151,14 +151,17 @@ register overhead, while four would take about 430 ps, below half the period
 that of the last read, which is at most once in 12 elements.
 
 The stage report sets aside the paths that start at an SRAM output, which
-are the weight read into s3. A path that ends at an SRAM input ends the
+are the weight read into s3, and judges such a stage by its worst path from
+registers (in s3, the weight select and the Booth rows). A path that ends
+at an SRAM input ends the
 stage of the registers that drive it, so s1 and s2 are judged by their paths
 to the weight address and enable. Every stage, s3 included, must use at
 least half the period at SS. The Booth recoding alone took 416.5 ps routed
 at SS (run r11), so the partial product selection is made in s3 as well,
 at the same latency of six cycles; s4 keeps the carry-save levels (769 ps
 with the selection in r11). The selection reads the macro's output in the
-cycle after a read, so that path starts at an SRAM output.
+cycle after a read, so that path starts at an SRAM output. Routed at SS in
+run r12, s3 takes 733.3 ps from registers and s4 769.4 ps.
 
 Estimation path
 ---------------

@@ -100,3 +100,103 @@ sizes the core from the synthesized cell area at 53% and 1.3:1, and snaps
 its height up to the 8.64 um grid. With 495 um2 more cells the core became
 204.768 x 267.840 um and the die 209.088 x 272.160 um (56,905 um2) against
 the ceiling of 56,500. A row for it was added to ``signoff/pending``.
+
+The sign-off ended:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 56905 (at most 56500)
+   SIGNOFF FAIL pimc (not signed off): 27 passed; failed: goals; open: rtl;
+     not applicable: frozen, antenna, levels, faults, record
+
+=============================  ==================  ==================
+Figure                         r11 (``c1``)        r12 (``base``)
+=============================  ==================  ==================
+setup slack, SS                +11.7 ps            +24.9 ps
+hold slack, FF                 +15.2 ps            +8.6 ps
+pins over 0.32 ns at SS        74                  0 (worst 0.311 ns)
+``clk`` skew (sign-off)        55.3 ps             75.3 ps
+port register skew, SS         n/a                 18.3 ps (limit 47.1)
+IR drop VDD / VSS              1.51% / 1.61%       1.14% / 1.50%
+routed cells                   75,840              81,752
+cell area (um2)                10,789.5            11,612.0
+die area (um2)                 56,002              56,905 (over 56,500)
+power                          48.1 mW             53.0 mW
+mutants, all / control         29 of 30, 19 of 20  29 of 30, 19 of 20
+DRC windows drawn              114 of 567          118 of 588
+=============================  ==================  ==================
+
+The worst setup path is the lane multiplier's operand, as in r11
+(``_123857__clone3`` to ``u_cmac.s1_a_im[8]`` clone), and the worst hold
+at FF is an SRAM address (``u_ingress.s3_slot`` to ``u_repl_ram``
+``addr_in[7]``, +8.6 ps). The rtl check found no partner for 824 registers
+of the final netlist and 1,243 of the RTL (r11: 728 and 579); it stays in
+``signoff/pending`` with a 'tool:' reason, and was tried on r11 with signoff
+1.6d before this run, with the same result.
+
+5. Own checks
+=============
+
+``scripts/signoff.sh`` passed floorplan, routed, fanout (largest 32), SLVT
+(14.25%), stages, clocks, scan (eight chains shifted on the final netlist),
+xprop, parasitics and hand-off. views failed as listed (no derates, late
+clock-to-output only), and its sign-off step failed because it was stopped
+as described above.
+
+The stage report passed, but on reading it, apply s3 had not been judged:
+its worst path now starts at the weight macro's output (686.5 ps), and the
+script left a stage unjudged when its worst path came from an SRAM read. The
+script now judges such a stage by its worst path from registers (commit
+23229a7), and was run again on the same database:
+
+.. code-block:: text
+
+   apply  s3  1066  0  1191.0  733.3  132.0  u_apply.s2_read_issued$_DFF_P_/QN ->
+       u_apply.s3_products[1767]$_DFF_P_/D  [from registers; the worst, 686.5 ps
+       from an SRAM read, set aside]
+   Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
+     apply                s6           623.3 ps  ok
+     multiply-accumulate  s4           759.2 ps  ok
+     conversion           s3           777.2 ps  ok
+     reciprocal           divisor      503.6 ps  ok
+   stage_report: PASS
+
+The short stage table (``tests/cases/stage_table_short.txt``) still fails
+on this database (``apply s2_copy uses 257.6 ps``). The hand-off copy of
+the stage report is the one of the corrected script.
+
+The view comparison gives, at SS, the input requirements 26.8 to 38.6 ps
+optimistic with derates and exact without, the late clock-to-output within
+1.2 ps, and early clock-to-output up to 78.7 ps (``desc_ready``) and
+103.0 ps for one port (``ring_out_valid``) optimistic for hold.
+
+6. Timing ECO on r11
+====================
+
+``make eco VARIANT=c1_eco ECO_FROM=c1`` ran again on r11's routed database
+with the corrected ``flow/eco.tcl``, beside r12's early stages. It repaired
+the same 79 transition violations (118 buffers, 25 resizes, 2 hold
+buffers), and rerouted 277 nets of new or resized cells and 400 signal nets
+of abutting cells:
+
+.. code-block:: text
+
+   eco: 146 new or resized cells
+   eco: 277 nets of new or resized cells to reroute
+   eco: 400 signal nets of abutting cells to reroute as well
+   [INFO DRT-0199]   Number of violations = 2892.     (pass 0, 44 min, 31.6 GB)
+   [INFO DRT-0199]   Number of violations = 572.      (pass 1, about 35 min)
+
+It had passed the point where the earlier run stopped on DRT-1231 when a
+memory guard stopped it at the start of the third pass, as r12's detailed
+router started beside it and free memory fell below 5 GB. It has no result.
+The ECO's router takes about as long as the flow's own first passes,
+because it works over the whole block.
+
+7. Not checked
+==============
+
+The DRC deck ran on 118 of 588 windows. The timing ECO has no completed
+run. The cause of the larger ``clk`` skew was not found. No own check
+compares the RTL with a netlist while the rtl check is open.
