@@ -157,7 +157,7 @@ Each of these was seen to fail on a bad input.
 | `scripts/check_routed.py` | M7 channels in the routed layout and its LEF abstract, no signal above M7, abstract pins and supplies, utilization and outline | an M7 wire and an M7 obstruction inside a channel, a supply pin without M9, a missing file |
 | `scripts/check_fanout.py` | datapath registers drive at most 32 loads, counted through buffers and inverters | the design without cloning (325 registers above 32) |
 | `scripts/check_slvt.py` | SLVT share at most 35% | a bad input when the check was added (commit 27aed2a) |
-| `scripts/stage_report.py` | worst path of every apply and solve stage at SS, SRAM inputs as stage ends and paths from SRAM outputs aside; each pipeline's shallowest stage at least half the period | `tests/cases/stage_table_short.txt` (a stage that only copies a register), a run without the required SPEF, a SPEF cut to 60% of its nets |
+| `scripts/stage_report.py` | worst path of every apply and solve stage at SS, SRAM inputs as stage ends and paths from SRAM outputs aside (such a stage is judged by its worst path from registers); each pipeline's shallowest stage at least half the period | `tests/cases/stage_table_short.txt` (a stage that only copies a register), a run without the required SPEF, a SPEF cut to 60% of its nets |
 | `scripts/clock_report.tcl` | insertion delay and skew per clock and clock gate, transition of every clock net | a database without a clock tree |
 | `scripts/view_compare.tcl` | the Liberty views against the macro's own timing per port group and corner, within 5 ps, and the clock insertion delay | a view with one setup arc moved by 20 ps, a missing database, a truncated view |
 | `scripts/abstract_check.tcl` | two instances in a top outline: every reserved M7 track free in the abstract and routed straight across both, and the port paths of each instance timed with each corner's view | an abstract with an M7 obstruction inside channel 2, a missing view, a view without the `pimc` cell |
