@@ -133,6 +133,25 @@ The development views gave 195.7 ps (``in_*``), 138.8 ps (``out_*``) and
 slack at FF. Every figure rests on the typical-only SRAM models, so all are
 estimates.
 
+
+Views of run r12
+----------------
+
+``make abstract-check VARIANT=base ABSTRACT_THREADS=4`` ran on the views of
+run r12 (commit a4d6525), whose outline is 209.088 x 272.160 um with three
+channels of 356 tracks (1,068 of 3,200):
+
+.. code-block:: text
+
+   PASS abstract channels: 1068 of 1068 channel tracks free of M7 shapes, spacing included
+   PASS port timing: 24 port paths timed on two instances, none negative   (ss, and again at ff)
+   PASS violations: the router left no violation
+   PASS channel routes: 1068 of 1068 nets run straight on M7 across both instances
+   abstract-check: PASS
+
+The abstract holds 210 M7 shapes, the total M7 wire length is 608,900 um,
+and the routing pass took 49 min 14 s at four threads beside the sign-off.
+
 4. Bad abstract
 ===============
 

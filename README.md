@@ -93,7 +93,10 @@ not pass:
 Of the own checks in `scripts/signoff.sh`, floorplan, routed layout,
 fanout, SLVT, stage report, clock report, scan shift, four-state and the
 parasitic comparison pass; the view comparison fails as listed below. The
-abstract check ran on r12's views separately (see below).
+top-level acceptance check of the abstract (`make abstract-check`) passed on
+r12's views: all 1,068 reserved M7 tracks free, 1,068 nets routed straight
+across both instances without a violation, and 24 port paths of the two
+instances timed with each corner's view, none negative.
 
 RTL freeze is declared at commit 5d80254: the RTL (`rtl/`) and
 `design.json` have not changed since, and later changes need a reason from
