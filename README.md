@@ -72,7 +72,9 @@ Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
 
 ## Status
 
-The macro is not signed off, and release 1.0 is not made (`doc/release_notes.rst`).
+The macro is not signed off, and release 1.0 is not made (`doc/release_notes.rst`;
+`signoff run --release` on r12's build gave SIGNOFF FAIL, 28 passed,
+failed rtl and goals, the two open items).
 Run r12 gave SIGNOFF FAIL with 27 checks passed: lock, rebuilt, placement,
 size, structure, design, grid, crossings, electrical, parasitics, slack,
 corners, LVS, coverage, bench, equiv, power, clocks, constrained,
