@@ -472,8 +472,12 @@ Outline
 
 The outline is a rectangle 1.3 times as tall as wide, sized for 53%
 utilization with the macros counted. The macros cover 19,701.6 um2 (four
-2,793.0, two 3,387.0, 351.1 and 1,404.5). The floorplan script reads the
-synthesized cell area A and sets
+2,793.0, two 3,387.0, 351.1 and 1,404.5). The starting utilization is that
+of the netlist that placement starts from. The floorplan step deletes the
+synthesis buffers (``REMOVE_ABC_BUFFERS``) and dead logic before placement,
+so ``flow/start_netlist.tcl`` makes the same edits on the synthesized
+database in a session of its own and writes ``pimc_start.odb``. The
+floorplan script reads that database's cell area A and sets
 
     core area = (A + 19,701.6) / 0.53,  width = sqrt(core area / 1.3),
     height = 1.3 width,

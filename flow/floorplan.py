@@ -2,8 +2,9 @@
 # floorplan.py  Outline, macro positions and M7 channels
 # ==============================================================
 #
-# Run with openroad -python. The outline step reads the synthesized
-# database; the macro step reads the initialized floorplan. Each writes a
+# Run with openroad -python. The outline step reads the netlist that
+# placement starts from (pimc_start.odb, written by start_netlist.tcl); the
+# macro step reads the initialized floorplan. Each writes a
 # Tcl file that the flow hooks source.
 
 import argparse
@@ -155,7 +156,7 @@ def outline(args):
     utilization = (cell_area + macro_area) / (width * height)
 
     with open(args.tcl, "w") as out:
-        out.write("# outline from the synthesized area\n")
+        out.write("# outline from the netlist that placement starts from\n")
         out.write(f"# cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
                   f"utilization {utilization:.4f}\n")
         out.write("set ::env(DIE_AREA)  {%.3f %.3f %.3f %.3f}\n" % die)

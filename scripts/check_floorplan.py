@@ -153,7 +153,7 @@ def find_macros(block):
     return result
 
 
-def check_outline(block, synth_block, settings):
+def check_outline(block, start_block, settings):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     width, height = core.dx() / dbu, core.dy() / dbu
@@ -161,7 +161,7 @@ def check_outline(block, synth_block, settings):
         miss(f"outline: {width:.2f} x {height:.2f} um is {height / width:.3f}:1, specified {ASPECT}:1")
 
     area = 0.0
-    for inst in synth_block.getInsts():
+    for inst in start_block.getInsts():
         master = inst.getMaster()
         area += master.getWidth() * master.getHeight() / dbu / dbu
     start = area / (width * height)
@@ -485,7 +485,7 @@ def check_scan(block):
 
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets")
-    parser.add_argument("--results", help="folder holding 1_synth.odb and the placed database")
+    parser.add_argument("--results", help="folder holding pimc_start.odb and the placed database")
     parser.add_argument("--placed", default="3_3_place_gp.odb")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--legalized", action="store_true",
@@ -504,8 +504,10 @@ def main():
         subject = "macro placement"
     else:
         check_settings(settings)
-        _, synth_block = read_block(os.path.join(results, "1_synth.odb"))
-        check_outline(block, synth_block, settings)
+        # The netlist that placement starts from: the synthesized one less
+        # the synthesis buffers and dead logic that the floorplan step deletes
+        _, start_block = read_block(os.path.join(results, "pimc_start.odb"))
+        check_outline(block, start_block, settings)
         check_macros(block, settings, args.legalized)
         check_pins(block, settings)
         check_channels(block)
