@@ -7,12 +7,14 @@ cd "$(dirname "$0")/.." || exit 1
 
 variant=ci
 placed=build/pimc/$variant/results/asap7/pimc/$variant/3_3_place_gp.odb
+synthesized=build/pimc/$variant/results/asap7/pimc/$variant/1_2_yosys.v
+synth_db=build/pimc/$variant/results/asap7/pimc/$variant/1_synth.odb
 placed_log=build/pimc/$variant/logs/asap7/pimc/$variant/3_3_place_gp.log
 logs=build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/*.status "$logs"/*.pid
 
-steps=(lock model solve apply ring signoff-rtl place floorplan placed signoff-early)
+steps=(lock model solve apply ring signoff-rtl place lockstep floorplan placed signoff-early)
 
 # Steps named in PIMC_CI_SKIP are left out of a local check. They count as
 # not run, and a run with a step not run fails.
@@ -81,6 +83,14 @@ step() {
 layout() {
   step place         90 make --no-print-directory place VARIANT="$variant" &
   local place_job=$!
+
+  # The lockstep run of the RTL against the synthesized netlist starts
+  # once synthesis has written its database, after the netlist
+  while [[ ! -f $synth_db ]] && kill -0 "$place_job" 2> /dev/null; do
+    sleep 5
+  done
+  step lockstep      30 bash tests/lockstep/run.sh "$synthesized" &
+
   while [[ ! -f $placed_log ]] && kill -0 "$place_job" 2> /dev/null; do
     sleep 5
   done

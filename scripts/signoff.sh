@@ -87,6 +87,8 @@ step clocks      make --no-print-directory clock-report VARIANT="$variant" CLOCK
                    PIMC_CLOCK_SPEF="$PWD/$spef"
 step scan        python3 tests/scan/run.py --database "$final"
 step xprop       bash tests/xprop/run.sh "$results/1_2_yosys.v"
+step lockstep    env LOCKSTEP_BUILD="$PWD/build/pimc/$variant/lockstep" \
+                   bash tests/lockstep/run.sh "$results/6_final.v"
 step views       make --no-print-directory view-compare VARIANT="$variant"
 step parasitics  make --no-print-directory rc-check VARIANT="$variant"
 
