@@ -169,6 +169,7 @@ Each of these was seen to fail on a bad input.
 | `scripts/rc_check.tcl` | global-route parasitic estimate against the extraction on the longest nets and the worst endpoints (a report) | a missing SPEF |
 | `tests/scan/run.py` | shift through every scan chain of the netlist | a bad input when the check was added (commit 27aed2a) |
 | `tests/xprop/run.sh` | no unknown control output after reset (Icarus, four-state) | a bad input when the check was added (commit 27aed2a) |
+| `tests/lockstep/run.sh` | the RTL and a gate netlist driven alike (workload and load-limits cases, a solve of random elements, random traffic with resets of either domain), every output but `scan_out` compared in every cycle; stands in for the sign-off's rtl check | a netlist copy with one gate's function swapped (`--mutate`, `u_apply.corrected[3]` AO21 into OA21: `out_y_i` differs at core cycle 1,254) |
 | `tests/solve/run.sh` | the solve bench at one to four lanes, each slot's solves within 29,988 cycles | a bound of 20,000 cycles, five lanes (no completion), a corrupted case file |
 | `scripts/power_sources.py` | generates the bump feed points under each 16 um pad; stops when a pad covers no strap of its rail | the grid before `flow/grid_eco.tcl` (10 pads without a strap), the synthesized database |
 | `scripts/ir_map.tcl` | static drop per rail at the feed points, with the drop maps | a feed point on no M9 strap |
@@ -182,7 +183,7 @@ OpenROAD-flow-scripts (`FLOW_HOME`), Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model tests, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` |
+| `make ci` | the test command: lock, model tests, unit benches, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the lockstep run on the synthesized netlist, and `signoff run --early` |
 | `make synth floorplan place` | synthesis, floorplan and global placement in `build/pimc/$(VARIANT)` |
 | `make place-timing` | resize, detailed placement and placement timing repair, then the placed timing report |
 | `make cts route finish` | clock tree (from the repaired placement, with the gate branches balanced and the port budgets read again), global and detailed routing, fill, final report and GDS |
