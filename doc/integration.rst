@@ -14,7 +14,7 @@ registers are specified in the interface document.
 Outline and pins
 ================
 
-The macro is 209.088 um wide and 272.160 um tall. Its core is inset by
+The macro is 207.252 um wide and 270.000 um tall. Its core is inset by
 2.16 um on every side. All signal pins are on M4 (west and east edges) or
 M5 (north and south edges), placed by edge as follows. Each group lies
 within the region given, measured along its edge from the macro's
@@ -23,11 +23,11 @@ lower-left corner.
 ==========================================  =====  =====  =====  =================
 Ports                                       Edge   Pins   Layer  Region (um)
 ==========================================  =====  =====  =====  =================
-``in_*``                                    west   124    M4     y 7.52 to 93.23
-``out_*``                                   east   52     M4     y 7.52 to 162.86
-``desc_*``                                  north  66     M5     x 108.64 to 157.78
-``ring_*``, ``clk_ring``, ``rst_ring_n``    north  20     M5     x 161.88 to 202.83
-``clk``, ``rst_n``, ``test_mode``,          south  20     M5     x 10.35 to 104.54
+``in_*``                                    west   124    M4     y 7.47 to 92.49
+``out_*``                                   east   52     M4     y 7.47 to 161.57
+``desc_*``                                  north  66     M5     x 107.68 to 156.39
+``ring_*``, ``clk_ring``, ``rst_ring_n``    north  20     M5     x 160.45 to 201.03
+``clk``, ``rst_n``, ``test_mode``,          south  20     M5     x 10.28 to 103.63
 ``scan_*``
 ==========================================  =====  =====  =====  =================
 
@@ -48,9 +48,9 @@ corner.
 =======  ============  ============  ===========  =========================================
 Channel  x from (um)   x to (um)     Width (um)   Over
 =======  ============  ============  ===========  =========================================
-1        7.344         30.128        22.784       ``u_acc_ram0`` and ``u_acc_ram1``
-2        81.904        104.688       22.784       ``u_acc_ram2`` and ``u_acc_ram3``
-3        169.328       192.112       22.784       ``u_wgt_ram1``
+1        7.472         30.064        22.592       ``u_acc_ram0`` and ``u_acc_ram1``
+2        81.136        103.728       22.592       ``u_acc_ram2`` and ``u_acc_ram3``
+3        167.664       190.256       22.592       ``u_wgt_ram1``
 =======  ============  ============  ===========  =========================================
 
 Each channel holds whole M7 tracks (64 nm pitch, offset 16 nm), so a top
@@ -105,12 +105,16 @@ VDD   9.7          1.38      clock buffer at (113.2, 200.1) um, east of the
 VSS   9.1          1.30      ``u_acc_ram1`` supply pins, under the west channel
 ====  ===========  ========  =================================================
 
-The sign-off's analysis of the routed design of run r11, with the workload's
-activity at the same feed points, read 1.51% on VDD (10.6 mV) and 1.61% on
-VSS (11.3 mV). That is the macro's own share of the supply budget. The
+The sign-off's analysis of the routed design of run r13, with the workload's
+activity at the same feed points, read 1.94% on VDD (13.6 mV) and 2.43% on
+VSS (17.0 mV). That is the macro's own share of the supply budget. The
 requirement's 3% per rail covers the drops of all levels together, since
 they add, so the SoC's grid and bumps down to the macro's M9 straps may drop
-at most the remaining 1.4% of each rail at this macro.
+at most the remaining 1.0% of VDD and 0.5% of VSS at this macro. The worst
+point of both rails is a cluster of ``clk`` tree buffers (delay buffers and
+the root buffer of one gated branch), which run r13 placed in the 7 um gap
+between ``u_acc_ram3`` and ``u_wgt_ram0`` at (109, 96) um.
+In run r12 the worst point lay at (85, 22) um, and the drops were 1.14% and 1.50%.
 
 The drop maps show the drop at the M2 rails, with the M7 channels shaded
 over the SRAMs.
@@ -217,18 +221,18 @@ Scan and test mode
 The macro is full scan with eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 run on ``clk`` and chain 7 on ``clk_ring``
 through the register ring, so no chain crosses between the clocks. Their
-lengths as built in run r12 (variant ``base``) are given below.
+lengths as built in run r13 (variant ``base``) are given below.
 
 =====  ============  =======
 Chain  Clock         Flops
 =====  ============  =======
-0      ``clk``       1,200
-1      ``clk``       1,251
-2      ``clk``       1,329
-3      ``clk``       1,315
-4      ``clk``       1,262
-5      ``clk``       1,416
-6      ``clk``       1,223
+0      ``clk``       1,203
+1      ``clk``       1,265
+2      ``clk``       1,294
+3      ``clk``       1,303
+4      ``clk``       1,287
+5      ``clk``       1,431
+6      ``clk``       1,213
 7      ``clk_ring``  193
 =====  ============  =======
 
@@ -287,24 +291,24 @@ without derates, is given below. The views state it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
 ``clk_ring``, which equal the least and the largest figure of the table.
 
-The figures are from the routed design of run r12 (variant ``base``), with
+The figures are from the routed design of run r13 (variant ``base``), with
 its extracted parasitics, as ``make view-compare`` gave them. They rest on
 the typical-only SRAM clock pins, so they are estimates.
 
 ============  ======  ======  =========  ==========  =========
 Clock         Corner  Sinks   Min (ps)   Mean (ps)   Max (ps)
 ============  ======  ======  =========  ==========  =========
-``clk``       SS      9,006   378.0      417.5       473.4
-``clk``       FF      9,006   249.3      280.3       332.1
-``clk_ring``  SS      195     140.3      152.1       173.0
-``clk_ring``  FF      195     89.2       97.3        105.1
+``clk``       SS      9,006   383.7      426.3       496.9
+``clk``       FF      9,006   253.5      283.9       342.6
+``clk_ring``  SS      195     139.3      151.4       173.9
+``clk_ring``  FF      195     88.4       95.8        104.0
 ============  ======  ======  =========  ==========  =========
 
 The top level must reach each clock pin the mean insertion delay ahead of
 its own registers of that clock, so that the macro's registers are clocked
 together with the top's, as the port budgets assume. A clock tree tool that
 balances to the ``max_clock_tree_path`` arc clocks the macro's mean register
-early by the difference of max and mean (55.9 ps for ``clk`` at SS), which
+early by the difference of max and mean (70.6 ps for ``clk`` at SS), which
 the top must then allow for at the ports.
 
 Accuracy of the views
@@ -338,32 +342,32 @@ The difference of the view from the macro for each group, as the check gives
 it, is given below. A negative figure for an input is time that the view
 leaves out of the requirement, and a positive early figure for an output
 means that the data can change that much sooner than the view states. The
-figures are from the routed design of run r12 with its parasitics. The
+figures are from the routed design of run r13 with its parasitics. The
 largest difference of a single port is the early clock-to-output delay of
-``ring_out_valid`` at SS (+103.0 ps) and of ``out_valid`` at FF (+61.2 ps).
+``ring_out_valid``, +90.0 ps at SS and +45.7 ps at FF.
 
 ==========  ======================  =========  =========
 Ports       Figure                  SS (ps)    FF (ps)
 ==========  ======================  =========  =========
-``in_*``    input setup             -38.6      -22.3
-``in_*``    input hold              -26.8      -18.4
-``out_*``   clock to output, late   -0.4       -0.4
-``out_*``   clock to output, early  +17.0      +10.5
-``desc_*``  input setup             -32.6      -19.1
-``desc_*``  input hold              -27.7      -17.9
-``desc_*``  clock to output, late   -0.7       -0.6
-``desc_*``  clock to output, early  +78.7      +53.7
-``ring_*``  input setup             -33.7      -17.6
-``ring_*``  input hold              -14.4      -8.6
-``ring_*``  clock to output, late   -1.2       -1.0
-``ring_*``  clock to output, early  +13.0      +6.6
+``in_*``    input setup             -33.2      -19.7
+``in_*``    input hold              -27.1      -18.6
+``out_*``   clock to output, late   -1.3       -1.2
+``out_*``   clock to output, early  +20.4      +12.5
+``desc_*``  input setup             -29.5      -17.4
+``desc_*``  input hold              -26.7      -16.8
+``desc_*``  clock to output, late   -0.6       -0.6
+``desc_*``  clock to output, early  +47.7      +27.8
+``ring_*``  input setup             -33.9      -18.7
+``ring_*``  input hold              -14.1      -8.4
+``ring_*``  clock to output, late   -0.5       -0.5
+``ring_*``  clock to output, early  +13.1      +7.1
 ==========  ======================  =========  =========
 
 A top level that signs off with the views must therefore keep at least that
 much setup and hold slack at these ports, or time the macro flat with its
 netlist and SPEF, which keeps the derates and both paths of every output.
 Without the derates the views match the macro's input requirements and its
-insertion delay exactly, and its late clock-to-output delays within 1.2 ps. The check fails on views written this
+insertion delay exactly, and its late clock-to-output delays within 1.3 ps. The check fails on views written this
 way, and keeps failing until they carry the derates and the early
 clock-to-output delays.
 
@@ -372,9 +376,9 @@ Views
 
 The views are made by ``make views`` and are written to the variant's
 ``views`` folder in the build. The views in the repository's ``views``
-folder were made by run r12 (variant ``base``) with ``flow/views.tcl`` of
-commit 5d80254, from the routed database of that run, and ``make
-view-compare`` was run on them. The macro is not signed off, so they are not
+folder were made by run r13 (variant ``base``) with ``flow/views.tcl`` of
+commit fbd7725 (RTL of commit 5d80254), from the routed database of that
+run, and ``make view-compare`` was run on them. The macro is not signed off, so they are not
 a release.
 
 ================  ====================  ==================================================
@@ -397,4 +401,4 @@ path passes through an SRAM, because every input is registered at the pins
 and every output comes from a register.
 
 The Liberty views list ``VDD`` and ``VSS`` as input pins without timing.
-Their cell area is the macro's outline, 56,905 um2.
+Their cell area is the macro's outline, 55,958 um2.

@@ -22,9 +22,10 @@ r09    first full pass, clean build (base)         GDS, views      -43.4        
 r10    top-level acceptance of the abstract        abstract check                                                 n/a
 r11    closure run (c1; c2 to global route)        sign-off        +11.7     0         +15.2     0         0      10,789.5
 r12    apply s3 partial products, clean build      sign-off        +24.9     0         +8.6      0         0      11,612.0
+r13    outline from the starting netlist           sign-off        +30.3     0         +14.5     0         0      11,607.4
 =====  ==========================================  ==============  ========  ========  ========  ========  =====  ==============
 
-The records are ``r01_trial_synthesis.rst`` to ``r12_apply_s3_run.rst`` in
+The records are ``r01_trial_synthesis.rst`` to ``r13_outline_run.rst`` in
 this folder. r01's area is the synthesized logic area (chip area 31,012 um2 less
 19,702 um2 of macros); r04's is the placed standard-cell area after repair.
 r06's and r07's figures are after the tree and its repair, with placement
@@ -33,5 +34,5 @@ and r08 is as the repair reports it, with the flow constraints. r09's slack
 is the stage report's worst routed setup slack at SS (functional
 constraints, extracted parasitics); its sign-off figures are in its record. r11's slack
 and area are the sign-off's on the routed design (extracted parasitics,
-both modes); r12's likewise (variant ``base``), and ``runs/signoff.csv``
-holds r12's recorded figures.
+both modes); r12's and r13's likewise (variant ``base``), and
+``runs/signoff.csv`` holds r13's recorded figures.

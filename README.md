@@ -13,7 +13,7 @@ status are reached over a byte-serial register ring on its own 125 MHz clock.
 
 ![Routed design, signal and clock wiring without the supply grid](doc/images/pimc_routed.png)
 
-The picture shows the routed layout of run r12 (variant `base`, `make
+The picture shows the routed layout of run r13 (variant `base`, `make
 picture-routed`), with the supply nets hidden. The three dark vertical strips
 are the M7 channels reserved for the SoC, over the accumulator pairs at the
 left and over the east weight bank. The four accumulator SRAMs stand in two
@@ -26,79 +26,75 @@ picture`) and the static drop of each rail in `doc/images/ir_vdd.png` and
 ## Targets and results
 
 The RTL is frozen at commit 5d80254 (see Status). Unless a row says
-otherwise, the figures come from run r12, variant `base`: synthesis to GDS
-and views from an empty build folder by `RECORD=1 make signoff` at that
-commit, and the sign-off of the same build at commit a4d6525, which holds
-the rebuilt views (`signoff run signoff/pimc.toml -D variant=base
---record`, started again by hand; `runs/r12_apply_s3_run.rst`). Its verdict
-is SIGNOFF FAIL, 27 checks passed, failed `goals` (die area), open `rtl`.
-Records are in `runs/`. The SRAMs have typical-only timing views, so every
-timing figure is an estimate.
+otherwise, the figures come from run r13, variant `base`: synthesis to GDS
+and views from an empty build folder by `make views`, started at commit
+fbd7725, then `RECORD=1 make signoff` on the same build at commit ee565ef,
+which holds the rebuilt views (`runs/r13_outline_run.rst`). Its verdict is
+SIGNOFF OPEN, 28 checks passed, open `rtl` (a tool limit, listed in
+`signoff/pending`). Records are in `runs/`. The SRAMs have typical-only
+timing views, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +24.9 ps, both modes, extracted | r12 |
-| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +8.6 ps (SRAM address, `u_repl_ram`) | r12 |
+| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +30.3 ps, both modes, extracted | r13 |
+| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +14.5 ps (`u_ldl.shift` to `round_shifts`) | r13 |
 | Throughput | one element per cycle | 1.0 elements per cycle | bench `workload` |
 | Apply latency | constant, at most 8 cycles | 6 cycles | bench `workload` |
 | Solve time | at most 30,000 cycles after the last symbol-12 element | 24,423 cycles in the bench; 24,576, 16,327, 16,328 and 16,332 at 1 to 4 lanes in the solve unit bench, against 29,988 | bench `workload`, `tests/solve/run.sh` |
-| Size | about 50,000 cells, limit 100,000 | 70,695 synthesized, 81,752 routed (without fill and taps), 64,280 without buffers and ties, `SOLVE_LANES` 1 | r12 |
-| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 209.1 x 272.2 um die (56,905 um2, **missed**), 52.65% at start | r12 |
-| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r12 |
-| M7 reservation | one third of the M7 tracks | three channels of 1,068 of 3,200 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r12 |
-| SLVT share | at most 35% of cells | 14.25% (11,646 of 81,752) | r12 |
-| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 623.3 ps (s6; s3 733.3 ps), multiply-accumulate 759.2 ps, conversion 777.2 ps, reciprocal 503.6 ps, routed at SS | r12 |
-| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location | r12 |
-| Clock tree | built; port registers near the mean arrival | `clk` skew 75.3 ps in the sign-off; port registers within 18.3 ps of the mean (limit 47.1) | r12 |
-| Clock slew | at most 0.32 ns | worst clock pin 35.7 ps at TT in the sign-off's clock check (its limit 60 ps); every pin within 0.32 ns at SS | r12 |
-| Slew, every net | at most 0.32 ns | 0 pins over at SS, worst 0.311 ns | r12 |
-| Static IR drop | at most 3% per rail | VDD 1.14% (8.0 mV), VSS 1.50% (10.5 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r12 |
-| Routing, DRC, LVS | clean | no router violation; DRC passes (118 of 588 windows drawn); LVS passes (SRAMs by their LEF pins) | r12 |
-| Scan | full scan, separate chains per clock | 7 chains of 1,200 to 1,416 flops on `clk`, 1 of 193 on `clk_ring`; shift passes on the final netlist | r12 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 caught; the two left change no output (test plan) | r12 |
-| Coverage | 90% of lines and branches | lines 99.7%, branches 98.7% | r12 |
-| Gate-level bench | every run on the synthesized and final netlists | passes | r12 |
-| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit) | r12 |
-| Power | for the IR analysis | 53.0 mW | r12 |
+| Size | about 50,000 cells, limit 100,000 | 70,695 synthesized, 81,790 routed (without fill and taps), 64,280 without buffers and ties, `SOLVE_LANES` 1 | r13 |
+| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.3 x 270.0 um die (55,958 um2), 52.61% of the starting netlist | r13 |
+| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r13 |
+| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,171 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r13 |
+| SLVT share | at most 35% of cells | 14.14% (11,569 of 81,790) | r13 |
+| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 658.6 ps (s6; s3 757.7 ps), multiply-accumulate 770.7 ps, conversion 708.6 ps, reciprocal 506.1 ps, routed at SS | r13 |
+| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location | r13 |
+| Clock tree | built; port registers near the mean arrival | `clk` skew 94.9 ps in the sign-off; port registers within 33.5 ps of the mean (limit 47.1) | r13 |
+| Clock slew | at most 0.32 ns | worst clock pin 31.1 ps at TT in the sign-off's clock check (its limit 60 ps); every pin within 0.32 ns at SS | r13 |
+| Slew, every net | at most 0.32 ns | 0 pins over at every corner, worst 0.306 ns at SS | r13 |
+| Static IR drop | at most 3% per rail | VDD 1.94% (13.6 mV), VSS 2.43% (17.0 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r13 |
+| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r13 |
+| Scan | full scan, separate chains per clock | 7 chains of 1,203 to 1,431 flops on `clk`, 1 of 193 on `clk_ring`; shift passes on the final netlist | r13 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 caught; the two left change no output (test plan) | r13 |
+| Coverage | 90% of lines and branches | lines 99.7%, branches 98.7% | r13 |
+| Gate-level bench | every run on the synthesized and final netlists | passes | r13 |
+| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit); the lockstep run of the RTL against the final netlist passes | r13 |
+| Power | for the IR analysis | 53.0 mW | r13 |
 
-Stage report of r12 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
+Stage report of r13 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
 
 ```
-apply  s3  1066 regs  733.3 ps  u_apply.s2_read_issued -> u_apply.s3_products[1767]  [from registers; the worst, 686.5 ps from an SRAM read, set aside]
-apply  s4   302 regs  769.4 ps  u_apply.s3_products[1078] -> u_apply.s4_rows[205]
+apply  s3  1066 regs  757.7 ps  u_apply.s2_read_issued -> u_apply.s3_products[447]  [from registers; the worst, 667.0 ps from an SRAM read, set aside]
+apply  s4   302 regs  761.7 ps  u_apply.s3_products[1402] -> u_apply.s4_rows[180]
 Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
-  apply s6 623.3 ps ok; multiply-accumulate s4 759.2 ps ok; conversion s3 777.2 ps ok; reciprocal divisor 503.6 ps ok
+  apply s6 658.6 ps ok; multiply-accumulate s3 770.7 ps ok; conversion s1 708.6 ps ok; reciprocal divisor 506.1 ps ok
 ```
 
 ## Status
 
-The macro is not signed off, and release 1.0 is not made (`doc/release_notes.rst`;
-`signoff run --release` on r12's build gave SIGNOFF FAIL, 28 passed,
-failed rtl and goals, the two open items).
-Run r12 gave SIGNOFF FAIL with 27 checks passed: lock, rebuilt, placement,
-size, structure, design, grid, crossings, electrical, parasitics, slack,
-corners, LVS, coverage, bench, equiv, power, clocks, constrained,
-exceptions, sdc, macros, IR, routing, gatesim, mutants and DRC. Two did
-not pass:
-- goals: the die is 56,905 um2 against the ceiling of 56,500. The floorplan
-  generator sizes the core for 53% starting utilization of the synthesized
-  netlist at 1.3:1 and snaps its height up to the row grid, and the apply
-  change below added 495 um2 of cells. This was found while the sign-off
-  ran; the row added then to `signoff/pending` was not read by that run.
+The macro is not signed off, and release 1.0 is not made
+(`doc/release_notes.rst`). Run r13 gave SIGNOFF OPEN with 28 checks passed:
+lock, rebuilt, placement, size, structure, design, grid, crossings,
+electrical, parasitics, slack, corners, LVS, coverage, bench, equiv, power,
+clocks, constrained, exceptions, sdc, macros, IR, routing, gatesim,
+mutants, DRC and goals. One is open:
 - rtl (open, with a reason that starts with 'tool:'): the check cannot
-  match the registers that cloning by location adds, although the final
-  netlist equals the synthesized one (`equiv`) and passes every bench run
-  (`gatesim`). It was tried again with signoff 1.6d on runs r11 and r12
-  with the same result. No own check of the project compares the RTL with
-  a netlist.
+  match the registers that cloning by location adds (749 registers of the
+  final netlist without a partner in r13), although the final netlist
+  equals the synthesized one (`equiv`) and passes every bench run
+  (`gatesim`). It was tried again with signoff 1.6d on runs r11, r12 and
+  r13 with the same result. In its place the project's lockstep run
+  (`tests/lockstep/run.sh`) drives the RTL and the final netlist alike
+  and compares every output but `scan_out` in every cycle; on r13's final
+  netlist it passed (569,390 core and 66,975 ring cycles, no difference).
 
 Of the own checks in `scripts/signoff.sh`, floorplan, routed layout,
-fanout, SLVT, stage report, clock report, scan shift, four-state and the
-parasitic comparison pass; the view comparison fails as listed below. The
-top-level acceptance check of the abstract (`make abstract-check`) passed on
-r12's views: all 1,068 reserved M7 tracks free, 1,068 nets routed straight
-across both instances without a violation, and 24 port paths of the two
-instances timed with each corner's view, none negative.
+fanout, SLVT, stage report, clock report, scan shift, four-state,
+lockstep, parasitic comparison and hand-off pass; the view comparison fails
+as listed below. The top-level acceptance check of the abstract (`make
+abstract-check`) passed on r12's views (all 1,068 reserved M7 tracks free
+and routed straight across both instances, 24 port paths of the two
+instances timed with each corner's view, none negative); its run on r13's
+views is in `runs/r13_outline_run.rst`.
 
 RTL freeze is declared at commit 5d80254: the RTL (`rtl/`) and
 `design.json` have not changed since, and later changes need a reason from
@@ -109,32 +105,41 @@ r11. The bench, the apply unit bench and the sign-off groups design, bench,
 coverage and mutants pass on it; the arithmetic and the model are
 unchanged.
 
-`make ci` passed in a fresh clone with an empty home at commit 5d80254 (ten
-steps in about 29 minutes at low priority beside a detailed route): lock
+`make ci` passed in a fresh clone with an empty home at commit 337bc21
+(eleven steps in 28 minutes at low priority beside a detailed route): lock
 (nothing to compare in the clone), model tests, unit benches (the solve
 bench at one to four lanes), the `design`, `bench`, `coverage` and
 `mutants` groups of the sign-off, the flow through global placement with
-the floorplan and placed-design checks, and `signoff run --early`.
+the floorplan and placed-design checks, the lockstep run on the
+synthesized netlist, and `signoff run --early`.
 
-Closed in run r12, each at its cause (`runs/r12_apply_s3_run.rst`):
-- the apply s3 stage, 733.3 ps against 416.5 ps in r11, by the partial
-  product selection in s3;
-- transitions at SS, 0 pins over against 74 in r11, by a 20% transition
-  and load margin in every `repair_design` of the flow;
-- the stage report no longer leaves a stage unjudged when its worst path
-  starts at an SRAM read.
+Closed in run r13 (`runs/r13_outline_run.rst`):
+- the die area, 55,958 um2 against 56,905 in r12, by sizing the outline on
+  the netlist that placement starts from; the synthesis buffers and dead
+  cells that the floorplan step deletes (511 um2) had counted before, so
+  the real start had been 51.8%.
 
-Closed in run r11 and kept in r12: routed setup and hold with repair
-margins; the SRAM clock gates (`ICGx4`); the datapath fanout by cloning;
-the static IR drop with 16 um bump pads and the M8/M9 grid ECO; the stacked
-SRAM gap.
+Closed in run r12 and kept in r13: the apply s3 stage by the partial
+product selection in s3; transitions at SS by a 20% transition and load
+margin in every `repair_design`; the stage report's judgement of a stage
+whose worst path starts at an SRAM read. Closed in run r11 and kept: routed
+setup and hold with repair margins; the SRAM clock gates (`ICGx4`); the
+datapath fanout by cloning; the static IR drop with 16 um bump pads and the
+M8/M9 grid ECO; the stacked SRAM gap.
 
 Open:
-- the die area goal (above);
 - the rtl check's matching of cloned registers (tool limit, above);
-- `clk` skew is 75.3 ps in the sign-off, against 55.3 ps in r11; the tree
-  step read 99.4 ps, with the weight macros' clock gates and ten gated
-  groups latest; its cause is not found;
+- `clk` skew is 94.9 ps in the sign-off (r12 75.3, r11 55.3), and 113.3 ps
+  after the tree step. The cause was found on r12's tree: the tree
+  builder's delay buffers make the weight macros' gates and ten gated
+  groups late, the repair after the balance swaps clock cells to SLVT, and
+  some register-tree buffers sit far from their loads. Changes to
+  `flow/cts_balance.tcl` and `flow/cts_repair.tcl` replayed on r12's tree
+  gave 64.9 ps, but were not run through the flow
+  (`runs/r13_outline_run.rst`);
+- the static drop rose to 2.43% on VSS (1.50% in r12), at a cluster of
+  clock buffers in the 7 um gap between `u_acc_ram3` and `u_wgt_ram0`;
+  it leaves the SoC 0.5% of VSS at this macro (`doc/integration.rst`);
 - the Liberty views carry no derates and only the late clock-to-output
   delay, so the top must keep those margins or time the macro flat
   (`doc/integration.rst`);
@@ -148,6 +153,14 @@ Open:
   the solver and the accumulation;
 - the four-state run uses the synthesized netlist, because Icarus cannot
   compile two constructs of `rtl/pimc_ldl.sv`;
+- the lockstep run compares the outputs once a cycle with zero delays,
+  holds `scan_en` and `test_mode` at 0, and starts from reset, since the
+  output registers without reset start apart in a two-state simulator; it
+  never raises `LATE_START`, `OVERRUN` or `SOLVE_MISSED`, and uses one seed;
+- with random SRAM contents at power-up, the stall cycles of `desc_ready`
+  after a commit of a slot whose mask words were never written depend on
+  those contents (seen in a lockstep trial with random start); the
+  interface document does not state this;
 - detailed routing still spends most of its first passes on end-of-line
   keep-out at M2 cell pins, a known weakness of the router's pin access on
   this library.
