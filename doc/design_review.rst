@@ -115,7 +115,7 @@ test plan in the specification.
      - The outline was given in fixed coordinates, although it follows the
        synthesized area and the lane count.
      - The floorplan script derives outline, channels and macro positions
-       from the synthesized area.
+       from the cell area of the netlist that placement starts from.
      - scripts/check_floorplan.py
    * - R13
      - moderate

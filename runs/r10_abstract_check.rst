@@ -152,6 +152,24 @@ channels of 356 tracks (1,068 of 3,200):
 The abstract holds 210 M7 shapes, the total M7 wire length is 608,900 um,
 and the routing pass took 49 min 14 s at four threads beside the sign-off.
 
+
+Views of run r13
+----------------
+
+``make abstract-check VARIANT=base ABSTRACT_THREADS=4`` ran on the views of
+run r13 (commit ee565ef), whose outline is 207.252 x 270.000 um with three
+channels of 353 tracks (1,059 of 3,171), beside that run's sign-off:
+
+.. code-block:: text
+
+   PASS abstract channels: 1059 of 1059 channel tracks free of M7 shapes, spacing included
+   PASS port timing: 24 port paths timed on two instances, none negative   (ss, and again at ff)
+   PASS violations: the router left no violation
+   PASS channel routes: 1059 of 1059 nets run straight on M7 across both instances
+   abstract-check: PASS
+
+The routing pass took 55 min 29 s at four threads.
+
 4. Bad abstract
 ===============
 

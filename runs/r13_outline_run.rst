@@ -204,3 +204,15 @@ The stage report passed:
      reciprocal           divisor      506.1 ps  ok
    stage_report: PASS
 
+``make abstract-check`` passed on r13's views: 1,059 of 1,059 channel
+tracks free in the abstract and routed straight across two instances
+without a violation, and 24 port paths per corner, none negative (55 min
+29 s at four threads, ``runs/r10_abstract_check.rst``).
+
+7. Not checked
+==============
+
+The DRC deck ran on 114 of 567 windows. The timing ECO has no completed
+run, and none was needed for r13. The clock tree changes found on r12's
+tree were not run through the flow. The lockstep run uses one seed and
+holds the scan pins at 0.
