@@ -167,10 +167,18 @@ above a branch more than 24 ps late taken out
 where it has one load
 ==============================================  ===========  ===========
 
-The changes were not applied in r13, which was already running, and r13's
-tree (113.3 ps after the tree step) has the same structure. They need a run
-of their own, with the slew of the moved buffers' input nets and hold at FF
-checked, since the SRAM clock arrivals change.
+The changes were not applied in r13, which was already running. They were
+then tried on r13's repaired placement, in the tree step alone (variant
+``skew`` in a scratch folder, 4 threads, the two changed scripts kept
+outside the repository). They moved seven register-tree buffers and took
+out ``delaybuf_25_clk`` and ``delaybuf_19_clk``, but the skew after the
+tree step stayed at 113.4 ps (r13: 113.3 ps). The late end of r13's tree is
+not the weight macros' gates but ten gated groups of 48 flip-flops at 577
+to 585 ps, 70 ps after the mean, behind delay buffers that they share with
+other branches, which the rule leaves in place. The replay on r12 therefore
+does not carry over, and the changes are not taken into the flow. The next
+attempt must start from the builder's target (the ``u_pack`` gate that it
+reads 121 ps late) rather than from its delay buffers.
 
 6. Own checks
 =============
@@ -214,5 +222,5 @@ without a violation, and 24 port paths per corner, none negative (55 min
 
 The DRC deck ran on 114 of 567 windows. The timing ECO has no completed
 run, and none was needed for r13. The clock tree changes found on r12's
-tree were not run through the flow. The lockstep run uses one seed and
+tree were tried only in the tree step, where they did not help. The lockstep run uses one seed and
 holds the scan pins at 0.

@@ -135,8 +135,9 @@ Open:
   groups late, the repair after the balance swaps clock cells to SLVT, and
   some register-tree buffers sit far from their loads. Changes to
   `flow/cts_balance.tcl` and `flow/cts_repair.tcl` replayed on r12's tree
-  gave 64.9 ps, but were not run through the flow
-  (`runs/r13_outline_run.rst`);
+  gave 64.9 ps, but tried in r13's tree step they left 113.4 ps, since
+  r13's late end is ten gated groups behind shared delay buffers; they
+  are not in the flow (`runs/r13_outline_run.rst`);
 - the static drop rose to 2.43% on VSS (1.50% in r12), at a cluster of
   clock buffers in the 7 um gap between `u_acc_ram3` and `u_wgt_ram0`;
   it leaves the SoC 0.5% of VSS at this macro (`doc/integration.rst`);
