@@ -217,6 +217,10 @@ tracks free in the abstract and routed straight across two instances
 without a violation, and 24 port paths per corner, none negative (55 min
 29 s at four threads, ``runs/r10_abstract_check.rst``).
 
+The release run (``signoff run --release`` on this build at commit
+ee565ef) gave SIGNOFF FAIL, 29 passed, failed rtl, the one open item,
+which the release bars do not accept (``doc/release_notes.rst``).
+
 7. Not checked
 ==============
 

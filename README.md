@@ -72,7 +72,9 @@ Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
 ## Status
 
 The macro is not signed off, and release 1.0 is not made
-(`doc/release_notes.rst`). Run r13 gave SIGNOFF OPEN with 28 checks passed:
+(`doc/release_notes.rst`; `signoff run --release` on r13's build gave
+SIGNOFF FAIL, 29 passed, failed rtl, the one open item). Run r13 gave
+SIGNOFF OPEN with 28 checks passed:
 lock, rebuilt, placement, size, structure, design, grid, crossings,
 electrical, parasitics, slack, corners, LVS, coverage, bench, equiv, power,
 clocks, constrained, exceptions, sdc, macros, IR, routing, gatesim,
