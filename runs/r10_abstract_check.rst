@@ -86,17 +86,17 @@ because no signal wire existed yet.
 
 The channels were free in both abstracts, and every net routed straight.
 
-==============================  ==================  ==================
-Figure                          development views   released views
-==============================  ==================  ==================
-M7 shapes in the abstract       39                  181
-channel tracks free, geometry   1,059 of 1,059      1,059 of 1,059
-router violations               0                   0
-nets straight on their track    1,059 of 1,059      1,059 of 1,059
-total M7 wire length            599,194 um          599,194 um
-port paths timed, none negative 48 of 48            48 of 48
-verdict                         PASS                PASS
-==============================  ==================  ==================
+================================  ==================  ==================
+Figure                            development views   released views
+================================  ==================  ==================
+M7 shapes in the abstract         39                  181
+channel tracks free, geometry     1,059 of 1,059      1,059 of 1,059
+router violations                 0                   0
+nets straight on their track      1,059 of 1,059      1,059 of 1,059
+total M7 wire length              599,194 um          599,194 um
+port paths timed, none negative   48 of 48            48 of 48
+verdict                           PASS                PASS
+================================  ==================  ==================
 
 .. code-block:: text
 
