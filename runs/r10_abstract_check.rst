@@ -237,8 +237,21 @@ Ports               SS setup    SS hold     FF setup    FF hold
 (r14 views)         3,770.9     103.3       3,863.8     53.8
 ==================  ==========  ==========  ==========  ==========
 
-The descriptor inputs lost 51.8 ps of setup at SS (``desc_data[60]``),
-and the path inside the macro that causes it was not read. The routing pass took 47 min 8 s at four threads
+The descriptor inputs lost 51.8 ps of setup at SS (``desc_data[60]``).
+The paths inside r18's routed database were read later (OpenSTA on
+``6_final.odb`` with ``6_final.spef`` at SS, functional constraints). Every
+``desc_data`` input reaches its register through two ``HB4xp67`` hold cells
+of about 110 ps each at SS (``desc_data[63]``: ``hold17096``, 117.1 ps, and
+``hold17097``, 111.4 ps), and ``desc_valid`` through one. The descriptor
+registers hang behind a clock gate on the macro branch of ``clk``, which
+r18's tree step delays with the builder's buffers ``delaybuf_25``,
+``delaybuf_26`` and ``delaybuf_10`` to ``delaybuf_12`` (389.7 ps of
+insertion at ``u_desc.entry[1][63]`` at SS), while the inputs' delays count
+from a register on the ``clk_regs`` branch (392.5 ps). The hold repair
+of the tree step then added the cells that raise the setup requirement at
+the port. r13's database was not kept, so the comparison rests on counts:
+r13's tree step inserted 66 hold buffers in all, fewer than one for each of
+the 64 ``desc_data`` inputs, and r18's 436. The routing pass took 47 min 8 s at four threads
 beside the sign-off.
 
 4. Bad abstract
