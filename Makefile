@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth floorplan place place-timing cts grt route finish views signoff eco rc-check clock-report \
         check-floorplan check-placed stage-report stage-report-routed check-fanout check-slvt abstract-check \
-        scan xprop picture picture-routed view-compare ci clean
+        scan xprop picture picture-routed view-compare ci clean eco-build eco-views
 
 # ==============================================================
 # Implementation
@@ -220,14 +220,35 @@ abstract-check:
 ECO_FROM ?= base
 eco:
 	test -f $(BUILD_ROOT)/$(ECO_FROM)/results/asap7/pimc/$(ECO_FROM)/6_final.odb
-	rm -rf $(WORK)
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects $(VIEWS)
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS) $(WORK)/objects/asap7/pimc
 	cp -a $(BUILD_ROOT)/$(ECO_FROM)/results/asap7/pimc/$(ECO_FROM)/. $(RESULTS)/
 	cp -a $(BUILD_ROOT)/$(ECO_FROM)/objects/asap7/pimc/$(ECO_FROM) $(WORK)/objects/asap7/pimc/$(VARIANT)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  PIMC_ECO_FROM=6_final.odb
+	  PIMC_ECO_FROM=6_final.odb PIMC_ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L PIMC_ECO_PORT_REACH=20 \
+	  PIMC_ECO_REROUTE=all
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report do-gds
+
+# The ECO again only when the content of its inputs changed: the routed
+# database of ECO_FROM, the script and this recipe's settings
+ECO_STAMP = $(RESULTS)/6_0_eco.inputs
+eco-build:
+	test -f $(BUILD_ROOT)/$(ECO_FROM)/results/asap7/pimc/$(ECO_FROM)/6_final.odb
+	@sum=$$( { sha256sum $(BUILD_ROOT)/$(ECO_FROM)/results/asap7/pimc/$(ECO_FROM)/6_final.odb flow/eco.tcl \
+	          | cut -d' ' -f1; sed -n '/^eco:/,/^$$/p' Makefile; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(RESULTS)/6_final.odb ] && [ -f $(ECO_STAMP) ] && [ "$$(cat $(ECO_STAMP))" = "$$sum" ]; then \
+	  echo "eco-build: inputs unchanged, $(RESULTS)/6_final.odb kept"; \
+	else \
+	  $(MAKE) --no-print-directory eco VARIANT=$(VARIANT) ECO_FROM=$(ECO_FROM) && echo "$$sum" > $(ECO_STAMP); \
+	fi
+
+# The released database: the base flow to GDS and views, the timing ECO
+# on its routed database, and the views of the result
+eco-views:
+	$(MAKE) --no-print-directory views VARIANT=$(ECO_FROM)
+	$(MAKE) --no-print-directory eco-build VARIANT=$(VARIANT) ECO_FROM=$(ECO_FROM)
+	$(MAKE) --no-print-directory $(VIEWS)/pimc.sdc VARIANT=$(VARIANT)
 
 # Global-route parasitic estimate against the extraction, on the routed
 # database: wire capacitance of the longest nets, slack of the worst ends
@@ -242,8 +263,10 @@ clock-report:
 
 # From a clean checkout to GDS and views, the project's own checks on the
 # result, then the sign-off in both modes; see scripts/signoff.sh
+# The sign-off judges the released variant, the ECO's
+SIGNOFF_VARIANT ?= eco
 signoff:
-	bash scripts/signoff.sh $(VARIANT)
+	bash scripts/signoff.sh $(SIGNOFF_VARIANT)
 
 clean:
 	rm -rf $(WORK)

@@ -50,10 +50,73 @@ unset_dont_use [get_lib_cells */HB*xp*]
 # a cloned register with 32 loads the worst, 404 ps). Transitions and
 # loads are repaired first, with a margin, on the extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# An output port's last buffer belongs beside its pin. Placement pulled
+# some of them toward the registers that feed them (run r18: out_tone[3]
+# 121 um from its pin, an 18.2 fF port net), and the Liberty writer lumps
+# the port net into the pin, so that the view's clock-to-output delay read
+# up to 6.3 ps shorter than the macro's own. Every output whose driver
+# stands more than PIMC_ECO_PORT_REACH um from its pin gets a buffer at
+# the pin; the port net keeps its name and the long wire moves inside.
+set port_reach [expr { [info exists ::env(PIMC_ECO_PORT_REACH)] ? $::env(PIMC_ECO_PORT_REACH) : 20.0 }]
+set port_master [[ord::get_db] findMaster $::env(PIMC_ECO_PORT_BUFFER)]
+if { $port_master eq "NULL" } {
+  error "eco: no master $::env(PIMC_ECO_PORT_BUFFER)"
+}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial] } {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend drivers $iterm
+    }
+  }
+  if { [llength $drivers] != 1 || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1 } {
+    error "eco: output [$bterm getName] is not a port net with one driver and no other load"
+  }
+  set driver [lindex $drivers 0]
+  set pin [$bterm getBBox]
+  set px [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set py [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set box [[$driver getInst] getBBox]
+  set reach [expr { (abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)) / double($dbu) }]
+  if { $reach <= $port_reach } {
+    continue
+  }
+  set name "port_buffer_[string map {[ _ ] {}} [$bterm getName]]"
+  set inst [odb::dbInst_create $block $port_master $name]
+  set inner [odb::dbNet_create $block "${name}_in"]
+  $driver disconnect
+  $driver connect $inner
+  [$inst findITerm A] connect $inner
+  [$inst findITerm Y] connect $net
+  # At the pin, clamped into the core; legalization below finds the site
+  set x [expr { min(max($px, [$core xMin]), [$core xMax] - [$port_master getWidth]) }]
+  set y [expr { min(max($py, [$core yMin]), [$core yMax] - [$port_master getHeight]) }]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr port_buffers
+  puts [format "eco: port buffer %s for %s, whose driver %s stood %.1f um from the pin" \
+    $name [$bterm getName] [[$driver getInst] getName] $reach]
+}
+puts "eco: $port_buffers port buffers"
+
 # Moves that rewire existing cells (pin swaps, clones, buffer removal)
-# are left out, since only the nets of new and resized cells are rerouted
-repair_timing -setup_margin 0 -hold_margin 10 -skip_pin_swap -skip_gate_cloning \
+# are left out, since only the nets of new and resized cells are rerouted.
+# Hold inside the block has read 4 to 6 ps worse in flat top-level timing
+# on this library, and a new route moves slack by a few picoseconds, so
+# the hold margin is 15 ps; the setup margin of 25 ps also keeps hold
+# buffers off paths with less setup slack than that.
+repair_timing -setup_margin 25 -hold_margin 15 -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -verbose
+report_worst_slack -max
+report_worst_slack -min
 
 # Only new and resized cells may move in legalization, so that the wires
 # of every other cell still reach its pins
@@ -140,6 +203,23 @@ dict for {name net} $touched {
   eco_free_net $net
 }
 global_route -end_incremental
+
+# Run r19's first ECO kept every other net's wires, and its detailed route
+# stood at 569, 523 and 523 violations after the first three passes (195
+# M1 and 326 M2 spacing, unchanged from the second pass on), where the
+# flow's route of the same placement had ended clean. With PIMC_ECO_REROUTE
+# = all, every wire is taken off and the router routes the whole block
+# again along the kept global routes, as the flow's detailed route does.
+if { [info exists ::env(PIMC_ECO_REROUTE)] && $::env(PIMC_ECO_REROUTE) eq "all" } {
+  set freed 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      eco_free_net $net
+      incr freed
+    }
+  }
+  puts "eco: wires of all $freed routed nets taken off; the whole block is routed again"
+}
 global_connect
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
@@ -148,7 +228,8 @@ write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 set attempt 0
 while { 1 } {
   incr attempt
-  if { ![catch { detailed_route -droute_end_iter 64 -verbose 1 } message] } {
+  if { ![catch { detailed_route -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1 \
+                   -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt } message] } {
     break
   }
   if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin] } {

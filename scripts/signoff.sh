@@ -7,6 +7,10 @@
 #        RECORD=1 scripts/signoff.sh [VARIANT] writes the run's figures to
 #        runs/signoff.csv (signoff run --record)
 #
+# VARIANT is eco unless given: the released database, built as variant
+# base from synthesis to GDS and then the timing ECO on its routed
+# database (make eco-views). Any other variant is the flow alone.
+#
 # Builds the variant from synthesis to GDS and the hand-off views, runs
 # each of the project's own checks on the result, and then 'signoff run'
 # with every group in both modes. Every step runs even when an earlier
@@ -15,7 +19,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-variant=${1:-base}
+variant=${1:-eco}
 results=build/pimc/$variant/results/asap7/pimc/$variant
 views=build/pimc/$variant/views
 logs=build/pimc/$variant/own
@@ -45,7 +49,12 @@ step() {
 # Build
 # ==============================================================
 
-if ! make --no-print-directory views VARIANT="$variant" > "$logs/build.log" 2>&1; then
+if [[ $variant == eco ]]; then
+  build=(eco-views VARIANT=eco ECO_FROM=base)
+else
+  build=(views VARIANT="$variant")
+fi
+if ! make --no-print-directory "${build[@]}" > "$logs/build.log" 2>&1; then
   tail -n 40 "$logs/build.log"
   echo "signoff.sh: the build of $variant stopped; see $logs/build.log"
   failed=$((failed + 1))

@@ -5,9 +5,10 @@ include = ["signoff/pimc.limits.toml", "signoff/pimc.power.toml"]
 design  = "design.json"
 patience = 4
 
-# Flow variant whose results are judged (-D variant=NAME)
+# Flow variant whose results are judged (-D variant=NAME): eco, the
+# routed database of variant base after the timing ECO (make eco-views)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/pimc/$variant/results/asap7/pimc/$variant/1_2_yosys.v"
