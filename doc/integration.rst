@@ -91,7 +91,7 @@ For the analysis the SRAMs draw the power that the specification states
 the logic's power from the workload run.
 
 The drops below were computed by ``scripts/ir_map.tcl`` with OpenROAD's
-analyze_power_grid on the routed design of run r18, at the typical corner,
+analyze_power_grid on the routed design of run r19, at the typical corner,
 with every net toggling once in ten cycles (60.9 mW of cells and SRAMs) and
 the SRAM power above. They rest on typical SRAM models, so they are
 estimates. The sign-off's figure, with the workload's activity, replaces
@@ -105,16 +105,16 @@ VSS   10.4         1.49      ``delaybuf_28_clk`` at (109.1, 96.1) um, in the
                              gap between ``u_acc_ram3`` and ``u_wgt_ram0``
 ====  ===========  ========  =================================================
 
-The sign-off's analysis of the routed design of run r18, with the workload's
-activity at the same feed points, read 1.94% on VDD (13.6 mV) and 1.95% on
-VSS (13.6 mV). That is the macro's own share of the supply budget. The
+The sign-off's analysis of the routed design of run r19, with the workload's
+activity at the same feed points, read 1.93% on VDD (13.5 mV) and 1.95% on
+VSS (13.6 mV), both at ``delaybuf_28_clk``. That is the macro's own share of the supply budget. The
 requirement's 3% per rail covers the drops of all levels together, since
 they add, so the SoC's grid and bumps down to the macro's M9 straps may drop
 at most the remaining 1.0% of either rail at this macro. In run r13 the
 sign-off read 2.43% on VSS, at a cluster of ``clk`` tree buffers in the
 7 um gap between ``u_acc_ram3`` and ``u_wgt_ram0``. The worst VSS point of
-r18 lies in the same gap, at a lower drop, and the cause of the fall was
-not traced.
+r18 and r19 lies in the same gap, at a lower drop, and the cause of the
+fall was not traced.
 
 The drop maps show the drop at the M2 rails, with the M7 channels shaded
 over the SRAMs.
@@ -221,7 +221,7 @@ Scan and test mode
 The macro is full scan with eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 run on ``clk`` and chain 7 on ``clk_ring``
 through the register ring, so no chain crosses between the clocks. Their
-lengths as built in runs r13 and r18 (variant ``base``), which are equal, are given below.
+lengths as built in runs r13, r18 (variant ``base``) and r19 (variant ``eco``), which are equal, are given below.
 
 =====  ============  =======
 Chain  Clock         Flops
@@ -303,24 +303,24 @@ without derates, is given below. The views state it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
 ``clk_ring``, which equal the least and the largest figure of the table.
 
-The figures are from the routed design of run r18 (variant ``base``), with
+The figures are from the routed design of run r19 (variant ``eco``), with
 its extracted parasitics, as ``make view-compare`` gave them. They rest on
 the typical-only SRAM clock pins, so they are estimates.
 
 ============  ======  ======  =========  ==========  =========
 Clock         Corner  Sinks   Min (ps)   Mean (ps)   Max (ps)
 ============  ======  ======  =========  ==========  =========
-``clk``       SS      9,006   335.0      375.5       437.1
-``clk``       FF      9,006   223.3      254.0       291.2
-``clk_ring``  SS      195     138.4      151.1       171.5
-``clk_ring``  FF      195     85.2       95.9        103.4
+``clk``       SS      9,006   334.9      375.3       437.2
+``clk``       FF      9,006   223.2      253.8       291.2
+``clk_ring``  SS      195     138.4      151.1       171.3
+``clk_ring``  FF      195     85.2       95.9        103.2
 ============  ======  ======  =========  ==========  =========
 
 The top level must reach each clock pin the mean insertion delay ahead of
 its own registers of that clock, so that the macro's registers are clocked
 together with the top's, as the port budgets assume. A clock tree tool that
 balances to the ``max_clock_tree_path`` arc clocks the macro's mean register
-early by the difference of max and mean (61.6 ps for ``clk`` at SS), which
+early by the difference of max and mean (61.9 ps for ``clk`` at SS), which
 the top must then allow for at the ports.
 
 Accuracy of the views
@@ -338,41 +338,41 @@ percent of the core period.
 The differences of the views from the macro for the worst port of each
 group are given below, with the derates applied on both sides. A negative
 figure for an output means that the view states a shorter delay than the
-macro. The figures are from the routed design of run r18 with its
-parasitics and its views (commit 5ef990d).
+macro. The figures are from the routed design of run r19 with its
+parasitics and its views (commit dcba579).
 
 ==========  ======================  =========  =========
 Ports       Figure                  SS (ps)    FF (ps)
 ==========  ======================  =========  =========
-``in_*``    input setup             +0.0       +0.0
-``in_*``    input hold              -0.0       +0.0
-``out_*``   clock to output, late   -1.3       -1.2
+``in_*``    input setup             -0.0       -0.0
+``in_*``    input hold              +0.0       +0.0
+``out_*``   clock to output, late   -0.2       -0.2
 ``out_*``   clock to output, early  -0.4       -0.4
-``desc_*``  input setup             -0.0       +0.0
-``desc_*``  input hold              -0.0       +0.0
+``desc_*``  input setup             -0.0       -0.0
+``desc_*``  input hold              +0.0       +0.0
 ``desc_*``  clock to output, late   -0.4       -0.5
 ``desc_*``  clock to output, early  -0.4       -0.4
-``ring_*``  input setup             +0.0       +0.0
-``ring_*``  input hold              +0.0       +0.0
+``ring_*``  input setup             -0.0       +0.0
+``ring_*``  input hold              -0.0       +0.0
 ``ring_*``  clock to output, late   -0.5       -0.5
 ``ring_*``  clock to output, early  -0.7       -0.7
 ==========  ======================  =========  =========
 
-One port lies outside the 5 ps, so the comparison fails: the
-clock-to-output delay of ``out_tone[3]`` is -5.3 ps late at SS, and -6.3 ps
-late and -5.9 ps early at FF. Its output buffer reaches the pin through a
-net of 18.4 fF, which the writer lumps into the pin's capacitance, so the
-view's table over the load leaves out the net's resistance between the
-buffer and the top's load. With no load outside, the tables equal the
-macro's timing. A top that times this port with the views should keep
-6.3 ps of setup slack there. The shorter early delay errs on the safe side
-for hold.
+Every port lies within the 5 ps, so the comparison passes; the largest
+difference of one port is -1.0 ps (``ring_out_data[2]``, late at SS) and
+-0.8 ps at FF. The writer lumps each output's port net into the pin's
+capacitance, so the view's table over the load leaves out the net's
+resistance between the last buffer and the top's load. In run r18 the
+buffer of ``out_tone[3]`` stood 121 um from its pin, on a net of 18.4 fF,
+and the view's delay was 6.3 ps short. The timing ECO of run r19 put a
+buffer at the pin of every output whose driver stood more than 20 um away,
+so that each port net is short.
 
-Inside the macro the hold slack at FF is +4.1 ps (run r18, into
+Inside the macro the hold slack at FF is +14.8 ps (run r19, into
 ``u_accum.s9_run_sum``). Flat timing of a top with a block on this library
-has read hold inside the block 4 to 6 ps worse than the block alone, so
-the top's sign-off must time the macro flat with its SPEF rather than rely
-on the macro's own hold figure.
+has read hold inside the block 4 to 6 ps worse than the block alone, which
+this margin covers; the top's sign-off should still time the macro flat
+with its SPEF.
 
 The views were written without the constraints' output load, since their
 output arcs are tables over the load that the top applies.
@@ -382,12 +382,11 @@ Views
 
 The views are made by ``make views`` and are written to the variant's
 ``views`` folder in the build. The views in the repository's ``views``
-folder were made from the routed database of run r18 (variant ``base``, RTL
-of commit 5d80254, flow of commit f18d484) with ``flow/views.tcl`` of commit
-0782b0b, and the sign-off's rebuilt check found them equal to the views
-that its build holds. ``make view-compare`` fails on them at
-``out_tone[3]`` alone, as given above. The macro is not signed off, so they
-are not a release.
+folder were made from the routed database of run r19 (variant ``eco``: RTL
+of commit 5d80254, flow of commit f18d484, timing ECO of commit 73ffb08)
+with ``flow/views.tcl``, and the sign-off's rebuilt check found them equal
+to the views that its build holds. ``make view-compare`` passes on them.
+The macro is not signed off, so they are not a release.
 
 ================  ======================  ==================================================
 View              File                    Content

@@ -28,9 +28,10 @@ r15    tree without builder delays (trial)         clock tree                   
 r16    large clock gates split (trial)             clock tree      +44.8                                          n/a
 r17    split gates, moved tree buffers (trial)     global route    +45.1               +25.0     0                n/a
 r18    split gates in the flow, clean build        sign-off        +6.6      0         +4.1      0         0      11,578.2
+r19    timing ECO and port buffers on r18          sign-off        +37.7     0         +14.8     0         0      11,580.9
 =====  ==========================================  ==============  ========  ========  ========  ========  =====  ==============
 
-The records are ``r01_trial_synthesis.rst`` to ``r18_tree_in_flow.rst`` in
+The records are ``r01_trial_synthesis.rst`` to ``r19_timing_eco.rst`` in
 this folder. r16's
 slack is the repair's after the tree step, and r17's after global routing, against the repair's margins (45 ps setup, 25 ps hold), with
 estimated parasitics. r01's area is the synthesized logic area (chip area 31,012 um2 less
@@ -44,4 +45,6 @@ and area are the sign-off's on the routed design (extracted parasitics,
 both modes); r12's and r13's likewise (variant ``base``). r14 rewrote
 only the Liberty views of r13's database, so its figures are those of r13's
 layout in r14's sign-off. r18's figures are the sign-off's on its own
-clean build, and ``runs/signoff.csv`` holds them.
+clean build. r19 is the timing ECO on r18's routed database (variant
+``eco``); its figures are the sign-off's, and ``runs/signoff.csv`` holds
+them.

@@ -13,8 +13,8 @@ status are reached over a byte-serial register ring on its own 125 MHz clock.
 
 ![Routed design, signal and clock wiring without the supply grid](doc/images/pimc_routed.png)
 
-The picture shows the routed layout of run r18 (variant `base`, `make
-picture-routed`), with the supply nets hidden. The three dark vertical strips
+The picture shows the routed layout of run r19 (variant `eco`, `make
+picture-routed VARIANT=eco`), with the supply nets hidden. The three dark vertical strips
 are the M7 channels reserved for the SoC, over the accumulator pairs at the
 left and over the east weight bank. The four accumulator SRAMs stand in two
 stacked pairs at the top left, the two weight banks rise from the south
@@ -26,91 +26,102 @@ picture`) and the static drop of each rail in `doc/images/ir_vdd.png` and
 ## Targets and results
 
 The RTL is frozen at commit 5d80254 (see Status). Unless a row says
-otherwise, the figures come from run r18, variant `base`: synthesis to GDS
-and views from an empty build folder by `make views`, started at commit
-f18d484, then `RECORD=1 make signoff` on the same build at commit d64cda3,
-which holds its views (`runs/r18_tree_in_flow.rst`). Its verdict is SIGNOFF
-OPEN, 28 checks passed, open `rtl` (a tool limit, listed in
-`signoff/pending`), and `runs/signoff.csv` holds its figures. Records are
+otherwise, the figures come from run r19, variant `eco`: run r18's
+database (variant `base`, synthesis to GDS and views from an empty build
+folder by `make views`, started at commit f18d484,
+`runs/r18_tree_in_flow.rst`) after the timing ECO of commit 73ffb08
+(`make eco VARIANT=eco ECO_FROM=base`), then `RECORD=1 make signoff` on
+the same build at commit dcba579, which holds its views
+(`runs/r19_timing_eco.rst`). Its verdict is SIGNOFF OPEN, 28 checks
+passed, open `rtl` (a tool limit, listed in `signoff/pending`), and
+`runs/signoff.csv` holds its figures. Records are
 in `runs/`. The SRAMs have
 typical-only timing views, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +6.6 ps, both modes, extracted (`u_ldl.op[25]` to a lane multiplier operand; the next path +30.7 ps) | r18 |
-| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +4.1 ps (`u_accum.s8_restart_inverted` to `s9_run_sum`) | r18 |
+| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +37.7 ps, both modes, extracted (`u_ldl.op[24]` to a lane multiplier operand) | r19 |
+| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +14.8 ps (`u_accum.s8_value` to `s9_run_sum`) | r19 |
 | Throughput | one element per cycle | 1.0 elements per cycle | bench `workload` |
 | Apply latency | constant, at most 8 cycles | 6 cycles | bench `workload` |
 | Solve time | at most 30,000 cycles after the last symbol-12 element | 24,423 cycles in the bench; 24,576, 16,327, 16,328 and 16,332 at 1 to 4 lanes in the solve unit bench, against 29,988 | bench `workload`, `tests/solve/run.sh` |
-| Size | about 50,000 cells, limit 100,000 | 70,695 synthesized, 81,360 routed (without fill and taps), `SOLVE_LANES` 1 | r18 |
-| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.3 x 270.0 um die (55,958 um2), 52.61% of the starting netlist | r18 |
-| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r18 |
-| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,171 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r18 |
-| SLVT share | at most 35% of cells | 14.15% (11,515 of 81,360) | r18 |
-| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 683.4 ps (s5), multiply-accumulate 767.5 ps (s4), conversion 767.6 ps (s1), reciprocal 501.6 ps (divisor), routed at SS | r18 |
-| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location | r18 |
-| Clock tree | built; port registers near the mean arrival | `clk` skew 93.7 ps at SS and 52.4 ps at FF, routed (`clocks` step of the sign-off script); the sign-off's port budget and skew checks pass | r18 |
-| Clock slew | at most 0.32 ns | every clock pin within 0.32 ns at SS; the sign-off's clock check passes | r18 |
-| Slew, every net | at most 0.32 ns | 0 pins over at every corner, worst 0.272 ns at SS | r18 |
-| Static IR drop | at most 3% per rail | VDD 1.94% (13.6 mV), VSS 1.95% (13.6 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r18 |
-| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r18 |
-| Scan | full scan, separate chains per clock | 7 chains of 1,203 to 1,431 flops on `clk`, 1 of 193 on `clk_ring`; shift passes on the final netlist | r18 |
-| Mutants | 26 of 30, 14 of 20 in control | one survivor in each set, the same two as in r13, which change no output (test plan) | r18 |
-| Coverage | 90% of lines and branches | the sign-off's coverage group passes; lines 99.7% and branches 98.7% in r13 | r18 |
-| Gate-level bench | every run on the synthesized and final netlists | passes | r18 |
-| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2 | r18 |
-| Power | for the IR analysis | 52.7 mW | r18 |
+| Size | about 50,000 cells, limit 100,000 | 70,695 synthesized, 81,389 routed (without fill and taps), `SOLVE_LANES` 1 | r19 |
+| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.3 x 270.0 um die (55,958 um2), 52.61% of the starting netlist | r19 |
+| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r19 |
+| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,171 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r19 |
+| SLVT share | at most 35% of cells | 14.15% (11,516 of 81,389) | r19 |
+| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 678.1 ps (s5), multiply-accumulate 768.4 ps (s4), conversion 753.1 ps (s2), reciprocal 504.3 ps (divisor), routed at SS | r19 |
+| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location | r19 |
+| Clock tree | built; port registers near the mean arrival | `clk` skew 93.8 ps at SS and 52.4 ps at FF, routed (`clocks` step of the sign-off script); the sign-off's port budget and skew checks pass | r19 |
+| Clock slew | at most 0.32 ns | every clock pin within 0.32 ns at SS; the sign-off's clock check passes | r19 |
+| Slew, every net | at most 0.32 ns | 0 pins over at every corner, worst 0.294 ns at SS | r19 |
+| Static IR drop | at most 3% per rail | VDD 1.93% (13.5 mV), VSS 1.95% (13.6 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r19 |
+| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r19 |
+| Scan | full scan, separate chains per clock | 7 chains of 1,203 to 1,431 flops on `clk`, 1 of 193 on `clk_ring`; shift passes on the final netlist | r19 |
+| Mutants | 26 of 30, 14 of 20 in control | one survivor in each set, the same two as in r13, which change no output (test plan) | r19 |
+| Coverage | 90% of lines and branches | the sign-off's coverage group passes, lines 99.7% and branches 98.7% | r19 |
+| Gate-level bench | every run on the synthesized and final netlists | passes | r19 |
+| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2 | r19 |
+| Power | for the IR analysis | 52.7 mW | r19 |
 
-Stage report of r18 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
+Stage report of r19 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
 
 ```
-apply  s5    86 regs  683.4 ps  u_apply.s4_rows[4] -> u_apply.s5_sum_i[23]
-multiply-accumulate  s1  333 regs  800.4 ps  slack 6.6 ps  u_solve_ctrl.u_ldl.op[25] -> u_cmac.s1_x_re[18]
+apply                s5           86     0   1098.0    678.1    150.7  u_apply.s4_rows[4]$_DFF_P_/QN -> u_apply.s5_sum_i[23]$_DFF_P_/D
+multiply-accumulate  s1          333     0   1199.0    785.1     37.7  u_solve_ctrl.u_ldl.op[24]$_SDFFCE_PP0P_/QN -> ...u_cmac.s1_a_im[1]$_DFF_P__clone1/D
 Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
-  apply s5 683.4 ps ok; multiply-accumulate s4 767.5 ps ok; conversion s1 767.6 ps ok; reciprocal divisor 501.6 ps ok
+  apply                s5           678.1 ps  ok
+  multiply-accumulate  s4           768.4 ps  ok
+  conversion           s2           753.1 ps  ok
+  reciprocal           divisor      504.3 ps  ok
 ```
 
 ## Status
 
 The macro is not signed off, and release 1.0 is not made
-(`doc/release_notes.rst`; `signoff run --release` on r18's build at commit
-82bc8c2 gave SIGNOFF FAIL, 29 passed, failed rtl, the one open item, with
-`record` passed). The sign-off of run r18 gave SIGNOFF OPEN with
-28 checks passed:
+(`doc/release_notes.rst`; @@RELEASE). The sign-off of run r19 gave SIGNOFF
+OPEN with 28 checks passed:
 lock, rebuilt, placement, size, structure, design, grid, crossings,
 electrical, parasitics, slack, corners, LVS, coverage, bench, equiv, power,
 clocks, constrained, exceptions, sdc, macros, IR, routing, gatesim,
 mutants, DRC and goals. One is open:
 - rtl (open, with a reason that starts with 'tool:'): the check cannot
   match the registers that cloning by location adds (749 registers of the
-  final netlist without a partner in r18, as in r13), although the final
-  netlist equals the synthesized one (`equiv`) and passes every bench run
-  (`gatesim`). It was tried again with signoff 1.6d on runs r11 to r14 and
-  r18 with the same result. In its place the project's lockstep run
-  (`tests/lockstep/run.sh`) drives the RTL and the final netlist alike and
-  compares every output but `scan_out` in every cycle; on r18's final
-  netlist it passed in the sign-off with seed 1 (638,831 core and 75,143
-  ring cycles) and seed 2 (641,296 and 75,433), no difference.
+  final netlist without a partner in r19, as in r13 and r18), although the
+  final netlist equals the synthesized one (`equiv`) and passes every bench
+  run (`gatesim`). It was tried again with signoff 1.6d on runs r11 to r14,
+  twice on r18 and on r19 with the same result. In its place the project's
+  lockstep run (`tests/lockstep/run.sh`) drives the RTL and the final
+  netlist alike and compares every output but `scan_out` in every cycle;
+  on r19's final netlist it passed in the sign-off with seed 1 (638,831
+  core and 75,143 ring cycles) and seed 2 (641,296 and 75,433), no
+  difference.
 
-The own checks in `scripts/signoff.sh` pass in r18 except one: floorplan,
-routed layout, fanout, SLVT, stage report, clock report, scan shift,
-four-state, lockstep with two seeds, parasitic comparison and hand-off
-pass, and the view comparison fails. It now judges every port, and the
-late clock-to-output delay of `out_tone[3]` is 5.3 ps (SS) and 6.3 ps (FF)
-shorter in the views than in the macro, against its 5 ps; the miss is
-listed in `signoff/pending` with its cause. The top-level acceptance check
-of the abstract (`make abstract-check`, 4 threads, 49 min) passed on r18's
-views: all 1,059 reserved M7 tracks free and routed straight across both
-instances without a violation, and 24 port paths per corner of the two
-instances timed with the late and early views, none negative
-(`runs/r10_abstract_check.rst`).
+Every own check in `scripts/signoff.sh` passes on r19, 14 of 14:
+floorplan, routed layout, fanout, SLVT, stage report, clock report, scan
+shift, four-state, lockstep with two seeds, view comparison, parasitic
+comparison and hand-off. The view comparison judges every port, and its
+largest difference is 1.0 ps (`ring_out_data[2]`, late at SS). The
+top-level acceptance check of the abstract (`make abstract-check`, 4
+threads, 48 min) passed on r19's views: all 1,059 reserved M7 tracks free
+and routed straight across both instances without a violation, and 24 port
+paths per corner of the two instances timed with the late and early
+views, none negative, the least 42.8 ps (`runs/r10_abstract_check.rst`,
+`runs/r19_timing_eco.rst`).
 
-Run r18 took the clock tree changes of the r17 trial into the flow. The
-skew after the tree step fell from 113.3 to 93.7 ps, but the routed skew
-only from 94.9 (r13) to 93.7 ps, while the setup slack fell from +30.3 to
-+6.6 ps and the hold slack from +14.5 to +4.1 ps, with 632 hold buffers
-against 174. Both still meet their limits. The VSS drop fell from 2.43%
-to 1.95%.
+Run r19 is the timing ECO (`flow/eco.tcl`, `make eco`) on r18's routed
+database. It put a buffer at the pin of the seven outputs whose last buffer
+placement had left 23 to 121 um inside (`out_tone[3]` the farthest, which
+r18's view comparison had failed by 6.3 ps), swapped one cell's threshold
+voltage on the setup path and inserted 22 hold buffers, with margins of
+25 ps setup and 15 ps hold. A first attempt that rerouted only the changed
+nets stood at 523 router violations after three passes and was stopped;
+the second took every wire off and routed the whole block again along the
+kept global routes, with no violation in 1 h 58 min. Setup rose from +6.6
+to +37.7 ps and hold at FF from +4.1 to +14.8 ps, which leaves more than
+the 4 to 6 ps by which hold inside a block has read worse in flat
+top-level timing on this library. `make signoff` builds variant `base`,
+the ECO and its views (`make eco-views`), and judges `eco`.
 
 RTL freeze is declared at commit 5d80254: the RTL (`rtl/`) and
 `design.json` have not changed since, and later changes need a reason from
@@ -121,21 +132,27 @@ r11. The bench, the apply unit bench and the sign-off groups design, bench,
 coverage and mutants pass on it; the arithmetic and the model are
 unchanged.
 
-`make ci` passed in a fresh clone with an empty home at commit 82bc8c2,
-which holds the bench changes and r18's views (eleven steps in 26 minutes
-at low priority beside the release run; at f18d484, 24 minutes beside the
-build of r18): lock
-(nothing to compare in the clone), model tests, unit benches (the solve
-bench at one to four lanes), the `design`, `bench`, `coverage` and
-`mutants` groups of the sign-off, the flow through global placement with
-the floorplan and placed-design checks, the lockstep run on the
-synthesized netlist (the error-flag phase included), and `signoff run
---early`.
+`make ci` passed in a fresh clone with an empty home at commit 73ffb08,
+which holds the ECO stage (eleven steps in about 26 minutes at low priority
+beside the ECO's detailed route; later commits change records, documents,
+views and the pending list only): lock (nothing to compare in the clone),
+model tests, unit benches (the solve bench at one to four lanes), the
+`design`, `bench`, `coverage` and `mutants` groups of the sign-off, the
+flow through global placement with the floorplan and placed-design checks,
+the lockstep run on the synthesized netlist (the error-flag phase
+included), and `signoff run --early`.
+
+Closed in run r19 (`runs/r19_timing_eco.rst`):
+- the thin setup and hold margins of r18 (+6.6 and +4.1 ps), now +37.7
+  and +14.8 ps;
+- the view comparison's miss at `out_tone[3]`, by the output buffers at
+  the pins;
+- a completed run of the timing ECO stage.
 
 Closed in run r18 (`runs/r18_tree_in_flow.rst`):
-- the static drop on VSS, 1.95% against 2.43% in r13. The worst point is
-  still in the gap between `u_acc_ram3` and `u_wgt_ram0`, and the cause of
-  the fall was not traced.
+- the static drop on VSS, 1.95% against 2.43% in r13 (1.95% in r19). The
+  worst point is still in the gap between `u_acc_ram3` and `u_wgt_ram0`,
+  and the cause of the fall was not traced.
 
 Closed in run r14 (`runs/r14_derated_views.rst`):
 - the derates and early delays of the Liberty views: their setup and hold
@@ -160,8 +177,8 @@ M8/M9 grid ECO; the stacked SRAM gap.
 
 Open:
 - the rtl check's matching of cloned registers (tool limit, above);
-- `clk` skew is 93.7 ps routed at SS in r18 (r13 94.9, r12 75.3, r11
-  55.3). Four attempts on the tree are recorded: the replayed script
+- `clk` skew is 93.8 ps routed at SS in r19 (r18 93.7, r13 94.9, r12 75.3,
+  r11 55.3). Four attempts on the tree are recorded: the replayed script
   changes in r13's tree step (113.4 ps after the step), the builder without
   delay derates (r15, no change), the split of the two largest clock gates
   (r16, 111.9 ps), and the split with the script changes (r17 on r13's
@@ -170,15 +187,15 @@ Open:
   registers and small gates behind the builder's delay buffers; r13's tree
   lost 18 ps of skew in routing and r18's none, for a reason not yet read
   from the paths;
-- the setup slack of +6.6 ps (one lane multiplier operand path; the next
-  is +30.7 ps) and the hold slack of +4.1 ps at FF are smaller than r13's
-  +30.3 and +14.5 ps. The hold slack lies below the 4 to 6 ps by which
-  hold inside a block has read worse in flat top-level timing on this
-  library, so the top must time these paths flat (`doc/integration.rst`);
-- the timing ECO (`make eco`) has no completed run: on r11 it passed the
-  first two router passes with the DRT-1231 fix and was stopped in the
-  third to free memory for r12's router, and r18 meets setup and hold
-  without it;
+- the flow's placement leaves some output buffers far from their pins;
+  the ECO mends this after routing, and a new build of `base` would place
+  them as r18 did;
+- the first ECO attempt's 523 router violations (M1 and M2 spacing, on a
+  route of only the changed nets) were not located, so whether they lay
+  in r18's layout or arose in the router's reading of it is not known;
+- the descriptor inputs carry two hold cells each (about 220 ps at SS),
+  added by the tree step's hold repair behind the delayed macro branch of
+  `clk`; the top's setup slack at these ports is 136.2 ps at SS;
 - the review findings S2 and S3 are settled by stating the behaviour in the
   interface document, and their recommended RTL fixes are open; S1 and S4
   are settled in the specification without an RTL change;
@@ -190,13 +207,8 @@ Open:
   holds `scan_en` and `test_mode` at 0, and starts from reset, since the
   output registers without reset start apart in a two-state simulator; the
   sign-off runs it with two seeds;
-- the view comparison fails at `out_tone[3]`: the views lump the port's
-  18.4 fF output net into the pin capacitance, and their clock-to-output
-  delay is 5.3 ps (SS) and 6.3 ps (FF) shorter than the macro's with the
-  constraints' 4 fF outside. A rebuild of the tables by `set_load` on the
-  port gave a delay that did not change between 0 and 4.6 fF, which is not
-  understood, so the tables stay as written (`runs/r18_tree_in_flow.rst`);
-  the view and the check are both OpenSTA;
+- the views and the view comparison are both OpenSTA, so an error that
+  both share is not seen;
 - the bench does not see the last weight write at the ports, so it holds
   `SOLVE_CYCLES` after a late solve to a window of about 430 cycles, from
   the reads of the register before and after the value changed;
@@ -216,7 +228,7 @@ Each of these was seen to fail on a bad input.
 | `scripts/check_slvt.py` | SLVT share at most 35% | a bad input when the check was added (commit 27aed2a) |
 | `scripts/stage_report.py` | worst path of every apply and solve stage at SS, SRAM inputs as stage ends and paths from SRAM outputs aside (such a stage is judged by its worst path from registers); each pipeline's shallowest stage at least half the period | `tests/cases/stage_table_short.txt` (a stage that only copies a register), a run without the required SPEF, a SPEF cut to 60% of its nets |
 | `scripts/clock_report.tcl` | insertion delay and skew per clock and clock gate, transition of every clock net | a database without a clock tree |
-| `scripts/view_compare.tcl` | the late and early Liberty views against the macro's own timing at every port and corner, with derates and without, within 5 ps, and the clock insertion delay | a view with one setup arc moved by 20 ps, a missing database, a truncated view, r13's first views (no derates, no early view); judged at every port, r18's views (`out_tone[3]`, listed as a miss) |
+| `scripts/view_compare.tcl` | the late and early Liberty views against the macro's own timing at every port and corner, with derates and without, within 5 ps, and the clock insertion delay | a view with one setup arc moved by 20 ps, a missing database, a truncated view, r13's first views (no derates, no early view); judged at every port, r18's views (`out_tone[3]`, -6.3 ps, before the ECO's port buffers) |
 | `scripts/abstract_check.tcl` | two instances in a top outline: every reserved M7 track free in the abstract and routed straight across both, and the port paths of each instance timed with each corner's view | an abstract with an M7 obstruction inside channel 2, a missing view, a view without the `pimc` cell |
 | `scripts/rc_check.tcl` | global-route parasitic estimate against the extraction on the longest nets and the worst endpoints (a report) | a missing SPEF |
 | `tests/scan/run.py` | shift through every scan chain of the netlist | a bad input when the check was added (commit 27aed2a) |
@@ -240,9 +252,10 @@ OpenROAD-flow-scripts (`FLOW_HOME`), Python 3 with pytest.
 | `make place-timing` | resize, detailed placement and placement timing repair, then the placed timing report |
 | `make cts route finish` | clock tree (from the repaired placement, with clock gates of more than 300 registers split by location and the gate branches balanced and the port budgets read again), global and detailed routing, fill, final report and GDS |
 | `make views` | hand-off views in `build/pimc/$(VARIANT)/views`: GDS, LEF abstract, Liberty at SS and at FF with an early view of each (one session a corner), netlist, SPEF, SDC of both modes; the LEF and the Liberty files are committed in `views/`, and the sign-off checks that they equal the rebuilt ones |
-| `make signoff` | everything above from a clean build, then `signoff run` with every group in both modes beside the project's own checks on the result (`scripts/signoff.sh`; `RECORD=1` records the figures in `runs/signoff.csv`) |
+| `make signoff` | everything above from a clean build as variant `base`, the timing ECO on its routed database as variant `eco` and the views of `eco` (`make eco-views`), then `signoff run` on `eco` with every group in both modes beside the project's own checks on the result (`scripts/signoff.sh`; `RECORD=1` records the figures in `runs/signoff.csv`; `SIGNOFF_VARIANT=base` judges the flow's own result) |
 | `make grt` | through global routing and its repair, to judge a placement before the detailed route |
-| `make eco ECO_FROM=c1 VARIANT=c1_eco` | ECO on a routed variant: transitions, then timing, repaired with the extracted parasitics, reroute of the changed nets, final report and GDS |
+| `make eco-views VARIANT=eco ECO_FROM=base` | the released database: variant `base` through its views, the timing ECO (`make eco-build`, which runs `make eco` again only when the content of the routed database, `flow/eco.tcl` or the recipe changed), and the views of `eco` |
+| `make eco VARIANT=eco ECO_FROM=base` | the timing ECO on a routed variant (`flow/eco.tcl`): transitions repaired with the extracted parasitics, a buffer at the pin of every output whose driver stands more than 20 um away, setup and hold repaired with 25 and 15 ps margins, the new and resized cells legalized, the whole block routed again along the kept global routes, final report and GDS |
 | `make stage-report-routed view-compare rc-check` | the routed stage report, the comparison of the Liberty views with the macro's timing, the parasitic comparison |
 | `make clock-report CLOCK_DB=4_cts.odb` | insertion delay and skew of each clock, by clock gate |
 | `make check-floorplan check-placed` | the floorplan, scan and constraint checks on the placed design |
@@ -267,5 +280,5 @@ folder.
 | `flow/` | flow settings and hooks, floorplan generator |
 | `scripts/` | the project's own checks, reports and generators, CI and sign-off drivers |
 | `signoff/` | sign-off configuration, the specification's limits, bump feed points, pending list |
-| `views/` | LEF abstract and Liberty views of the last closing run's database (r18), generated by `flow/views.tcl` |
+| `views/` | LEF abstract and Liberty views of the last closing run's database (r19), generated by `flow/views.tcl` |
 | `runs/` | table of runs and a record of each run that decided something |
