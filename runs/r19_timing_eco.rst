@@ -154,6 +154,12 @@ views, none negative. The least port slack is 42.8 ps (``ring_in_valid``
 hold at FF), and the descriptor inputs' setup at SS is 136.2 ps (r18's
 views: 135.0 ps), since the ECO changed no input path.
 
+``signoff run signoff/pimc.toml -j 8 --release`` then ran on the same
+build at commit 2efcb9d, with its own output folder, and gave SIGNOFF FAIL:
+29 passed, failed ``rtl`` (the open tool row, which the release bars do not
+accept), ``record`` passed (18 of 18 figures within their tolerance of
+``runs/signoff.csv``). It took 35 minutes.
+
 4. Not run or not checked
 =========================
 

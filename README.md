@@ -79,7 +79,9 @@ Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
 ## Status
 
 The macro is not signed off, and release 1.0 is not made
-(`doc/release_notes.rst`; @@RELEASE). The sign-off of run r19 gave SIGNOFF
+(`doc/release_notes.rst`; `signoff run --release` on r19's build at commit
+2efcb9d gave SIGNOFF FAIL, 29 passed, failed rtl, the one open item, with
+`record` passed). The sign-off of run r19 gave SIGNOFF
 OPEN with 28 checks passed:
 lock, rebuilt, placement, size, structure, design, grid, crossings,
 electrical, parasitics, slack, corners, LVS, coverage, bench, equiv, power,
