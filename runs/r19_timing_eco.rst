@@ -165,6 +165,8 @@ accept), ``record`` passed (18 of 18 figures within their tolerance of
 
 The first attempt's violations were not located, so whether they lay in
 r18's routed layout or arose in the router's reading of it is not known.
+(Run r21 later repeated that attempt and located them: the clock nets'
+non-default rule against rails and neighbours.)
 The sign-off's DRC deck ran on 114 of the 567 windows, as in r18, and the
 detailed router's own check found no violation. The ECO leaves the flow
 unchanged, so a new build of variant ``base`` would place the port buffers

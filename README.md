@@ -199,9 +199,12 @@ Open:
 - the flow's placement leaves some output buffers far from their pins;
   the ECO mends this after routing, and a new build of `base` would place
   them as r18 did;
-- the first ECO attempt's 523 router violations (M1 and M2 spacing, on a
-  route of only the changed nets) were not located, so whether they lay
-  in r18's layout or arose in the router's reading of it is not known;
+- an ECO that reroutes only the changed nets does not converge here: run
+  r21 (`runs/r21_eco_changed_nets.rst`) repeated the first ECO attempt and
+  read its 523 router violations, all of them the clock nets' non-default
+  rule (double spacing on M1 and M2) against rails and neighbours, on
+  clock nets that keep their wires; the released ECO therefore routes the
+  whole block again;
 - the descriptor inputs carry two hold cells each (about 220 ps at SS),
   added by the tree step's hold repair behind the delayed macro branch of
   `clk`; the top's setup slack at these ports is 136.2 ps at SS;
