@@ -32,7 +32,9 @@ folder by `make views`, started at commit f18d484,
 `runs/r18_tree_in_flow.rst`) after the timing ECO of commit 73ffb08
 (`make eco VARIANT=eco ECO_FROM=base`), then `RECORD=1 make signoff` on
 the same build at commit dcba579, which holds its views
-(`runs/r19_timing_eco.rst`). Its verdict is SIGNOFF OPEN, 28 checks
+(`runs/r19_timing_eco.rst`). The ECO repeated from r18's route at commit
+6cc7fdd gave r19's database to the byte (run r22,
+`runs/r22_eco_repeat.rst`). r19's verdict is SIGNOFF OPEN, 28 checks
 passed, open `rtl` (a tool limit, listed in `signoff/pending`), and
 `runs/signoff.csv` holds its figures. Records are
 in `runs/`. The SRAMs have
