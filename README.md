@@ -143,10 +143,10 @@ r11. The bench, the apply unit bench and the sign-off groups design, bench,
 coverage and mutants pass on it; the arithmetic and the model are
 unchanged.
 
-`make ci` passed in a fresh clone with an empty home at commit 73ffb08,
-which holds the ECO stage (eleven steps in about 26 minutes at low priority
-beside the ECO's detailed route; later commits change records, documents,
-views and the pending list only): lock (nothing to compare in the clone),
+`make ci` passed in a fresh clone with an empty home at commit bc59bbd
+(eleven steps in about 18 minutes at low priority; earlier it passed at
+commit 73ffb08, which holds the ECO stage, in about 26 minutes beside the
+ECO's detailed route): lock (nothing to compare in the clone),
 model tests, unit benches (the solve bench at one to four lanes), the
 `design`, `bench`, `coverage` and `mutants` groups of the sign-off, the
 flow through global placement with the floorplan and placed-design checks,
