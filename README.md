@@ -63,7 +63,7 @@ typical-only timing views, so every timing figure is an estimate.
 | Mutants | 26 of 30, 14 of 20 in control | one survivor in each set, the same two as in r13, which change no output (test plan) | r19 |
 | Coverage | 90% of lines and branches | the sign-off's coverage group passes, lines 99.7% and branches 98.7% | r19 |
 | Gate-level bench | every run on the synthesized and final netlists | passes | r19 |
-| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit; r20 found that it fails once a clone feeds the next state of a cloned register); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2 | r19, r20 |
+| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit; r20 found that it fails once a clone feeds the next state of a cloned register, r23 that listing the unmatched registers as retimed does not help); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2 | r19, r20, r23 |
 | Power | for the IR analysis | 52.7 mW | r19 |
 
 Stage report of r19 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
@@ -94,14 +94,17 @@ mutants, DRC and goals. One is open:
   final netlist and 1,200 of the RTL without a partner in r19, as in r13
   and r18), although the final netlist equals the synthesized one (`equiv`)
   and passes every bench run (`gatesim`). It was tried again with signoff
-  1.6d on runs r11 to r14, twice on r18 and on r19 with the same result.
+  1.6d on runs r11 to r14, twice on r18, on r19 and in r23 with the same result.
   Run r20 (`runs/r20_rtl_clones.rst`) judged r18's stage results and trial
   netlists with the check alone: it passes on the synthesized netlist,
   after the scan swap and after scan stitching, and fails as soon as a
   clone feeds the next state of a cloned register (one clone of each bit
   of the factor unit's program counter is enough). Keeping those loads on
   the original registers passes it, but leaves 27 registers over the
-  fanout limit of 32, so the flow is unchanged. In its place the project's
+  fanout limit of 32, so the flow is unchanged. Run r23
+  (`runs/r23_rtl_retimed.rst`) listed the 1,200 unmatched registers of the
+  RTL under the check's `[[retimed]]` setting: 2,912 were then without a
+  partner and the check failed as before, so the setting is not used. In its place the project's
   lockstep run (`tests/lockstep/run.sh`) drives the RTL and the final
   netlist alike and compares every output but `scan_out` in every cycle;
   on r19's final netlist it passed in the sign-off with seed 1 (638,831
