@@ -34,9 +34,10 @@ r21    ECO rerouting changed nets only (trial)     detailed route               
 r22    r19's ECO repeated from r18's route         GDS             +37.7     0         +14.8     0         0      11,580.9
 r23    rtl check with [[retimed]] (r19)            rtl check                                                      n/a
 r24    r18's base flow on a new machine            GDS, views                                    0         0      n/a
+r25    closing run again on a new machine          sign-off        +37.7     0         +14.8     0         0      11,580.9
 =====  ==========================================  ==============  ========  ========  ========  ========  =====  ==============
 
-The records are ``r01_trial_synthesis.rst`` to ``r24_base_new_machine.rst`` in
+The records are ``r01_trial_synthesis.rst`` to ``r25_closing_run_new_machine.rst`` in
 this folder. r16's
 slack is the repair's after the tree step, and r17's after global routing, against the repair's margins (45 ps setup, 25 ps hold), with
 estimated parasitics. r01's area is the synthesized logic area (chip area 31,012 um2 less
@@ -59,4 +60,6 @@ r19's to the byte, so its figures are r19's sign-off figures. r23 judged
 r19's database with the rtl check alone, once with a trial setting, and
 changed no design file. r24 rebuilt r18's base flow from an empty folder
 on a new machine; its views equal r18's committed views, and no sign-off
-ran on it.
+ran on it. r25 repeated the closing run (``RECORD=1 make signoff``)
+from an empty folder on another new machine; its ECO database is r19's to the byte, and
+its sign-off figures are r19's.

@@ -34,8 +34,12 @@ folder by `make views`, started at commit f18d484,
 the same build at commit dcba579, which holds its views
 (`runs/r19_timing_eco.rst`). The ECO repeated from r18's route at commit
 6cc7fdd gave r19's database to the byte (run r22,
-`runs/r22_eco_repeat.rst`). r19's verdict is SIGNOFF OPEN, 28 checks
-passed, open `rtl` (a tool limit, listed in `signoff/pending`), and
+`runs/r22_eco_repeat.rst`). The whole closing run, `RECORD=1 make
+signoff` from an empty build folder, was repeated at commit e7d107a on a
+new machine (run r25, `runs/r25_closing_run_new_machine.rst`, 3 h 26 min):
+it rebuilt r19's database to the byte, gave the same verdict and the same
+figures in `runs/signoff.csv`, and passed all 14 own checks. r19's verdict
+is SIGNOFF OPEN, 28 checks passed, open `rtl` (a tool limit, listed in `signoff/pending`), and
 `runs/signoff.csv` holds its figures. Records are
 in `runs/`. The SRAMs have
 typical-only timing views, so every timing figure is an estimate.
@@ -94,7 +98,7 @@ mutants, DRC and goals. One is open:
   final netlist and 1,200 of the RTL without a partner in r19, as in r13
   and r18), although the final netlist equals the synthesized one (`equiv`)
   and passes every bench run (`gatesim`). It was tried again with signoff
-  1.6d on runs r11 to r14, twice on r18, on r19 and in r23 with the same result.
+  1.6d on runs r11 to r14, twice on r18, on r19, in r23 and in r25 with the same result.
   Run r20 (`runs/r20_rtl_clones.rst`) judged r18's stage results and trial
   netlists with the check alone: it passes on the synthesized netlist,
   after the scan swap and after scan stitching, and fails as soon as a
