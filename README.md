@@ -214,7 +214,11 @@ Open:
   read its 523 router violations, all of them the clock nets' non-default
   rule (double spacing on M1 and M2) against rails and neighbours, on
   clock nets that keep their wires; the released ECO therefore routes the
-  whole block again;
+  whole block again. Run r26 (`runs/r26_eco_clock_nets.rst`, a trial
+  whose change is given in its record, not in the flow) freed the clock
+  nets as well: clean in 40 minutes of detailed route against 1 h 14 min,
+  setup +36.7 ps against +37.7 ps; not adopted, since it changes the
+  released database and views for run time alone;
 - the descriptor inputs carry two hold cells each (about 220 ps at SS),
   added by the tree step's hold repair behind the delayed macro branch of
   `clk`; the top's setup slack at these ports is 136.2 ps at SS;
