@@ -150,11 +150,12 @@ r11. The bench, the apply unit bench and the sign-off groups design, bench,
 coverage and mutants pass on it; the arithmetic and the model are
 unchanged.
 
-`make ci` passed in a fresh clone with an empty home at commit a833705,
-on a new machine (eleven steps in 19 minutes at low priority, beside the
-first stages of the base flow; earlier it passed at commit bc59bbd in about
-18 minutes, and at commit 73ffb08, which holds the ECO stage, in about 26
-minutes beside the ECO's detailed route): lock (nothing to compare in the clone),
+`make ci` passed in a fresh clone with an empty home at commit 35ef901,
+on a new machine with nothing else running, in 11 minutes at low priority
+(at commit a833705, on the machine before, in 19 minutes beside the first
+stages of the base flow; earlier at commit bc59bbd in about 18 minutes, and
+at commit 73ffb08, which holds the ECO stage, in about 26 minutes beside
+the ECO's detailed route). Its eleven steps: lock (nothing to compare in the clone),
 model tests, unit benches (the solve bench at one to four lanes), the
 `design`, `bench`, `coverage` and `mutants` groups of the sign-off, the
 flow through global placement with the floorplan and placed-design checks,
