@@ -96,6 +96,9 @@ step clocks      make --no-print-directory clock-report VARIANT="$variant" CLOCK
                    PIMC_CLOCK_SPEF="$PWD/$spef"
 step scan        python3 tests/scan/run.py --database "$final"
 step xprop       bash tests/xprop/run.sh "$results/1_2_yosys.v"
+# The same four-state run on the final netlist, where scan_out is driven by
+# the last register of each chain rather than tied low as in the RTL
+step xprop_final bash tests/xprop/run.sh "$results/6_final.v"
 step lockstep    env LOCKSTEP_BUILD="$PWD/build/pimc/$variant/lockstep" \
                    bash tests/lockstep/run.sh "$results/6_final.v"
 step lockstep2   env LOCKSTEP_BUILD="$PWD/build/pimc/$variant/lockstep_seed2" \

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================
-# run.sh  Four-state reset simulation of the synthesized netlist
+# run.sh  Four-state reset simulation of a gate netlist
+#         (the synthesized netlist unless one is given)
 # ============================================================
 set -uo pipefail
 cd "$(dirname "$0")/../.."
