@@ -250,6 +250,15 @@ edge. ``test_mode`` makes the reset synchronizers transparent, so that
 the functional timing with ``scan_en`` at 0. In functional mode both pins
 must be held at 0.
 
+In functional mode each ``scan_out`` still follows the last flop of its
+chain through a buffer at the pin, where the RTL ties it low. Chains 0 to 3
+end in accumulation sum flops without reset, so in a four-state simulation
+of the final netlist ``scan_out[3:0]`` stay unknown after reset until
+those flops are first written, and ``scan_out[7:4]`` are known within four
+cycles of reset (run r27, on r19's final netlist). A top-level simulation
+of the RTL sees 0 on these pins and one of the netlist sees data or X. The
+top should use ``scan_out`` only in test mode.
+
 Two instances
 =============
 

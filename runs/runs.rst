@@ -36,9 +36,10 @@ r23    rtl check with [[retimed]] (r19)            rtl check                    
 r24    r18's base flow on a new machine            GDS, views                                    0         0      n/a
 r25    closing run again on a new machine          sign-off        +37.7     0         +14.8     0         0      11,580.9
 r26    ECO rerouting changed and clock nets        sign-off        +36.7     0         +15.0               0      11,580.9
+r27    own checks, four-state on final netlist     sign-off        +37.7     0         +14.8     0         0      11,580.9
 =====  ==========================================  ==============  ========  ========  ========  ========  =====  ==============
 
-The records are ``r01_trial_synthesis.rst`` to ``r26_eco_clock_nets.rst`` in
+The records are ``r01_trial_synthesis.rst`` to ``r27_four_state_final_netlist.rst`` in
 this folder. r16's
 slack is the repair's after the tree step, and r17's after global routing, against the repair's margins (45 ps setup, 25 ps hold), with
 estimated parasitics. r01's area is the synthesized logic area (chip area 31,012 um2 less
@@ -66,4 +67,6 @@ from an empty folder on another new machine; its ECO database is r19's to the by
 its sign-off figures are r19's. r26 is a trial ECO (variant ``ecoclk``) on
 r25's build of r18's route; its figures are its own sign-off's, which
 failed ``rebuilt`` since its views are not the committed ones; the
-ECO's incremental global route reports no overflow, so none is given.
+ECO's incremental global route reports no overflow, so none is given. r27 ran
+``scripts/signoff.sh`` on r25's build without a new build; its database
+is r19's, so its figures are r19's sign-off figures.

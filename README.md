@@ -98,7 +98,7 @@ mutants, DRC and goals. One is open:
   final netlist and 1,200 of the RTL without a partner in r19, as in r13
   and r18), although the final netlist equals the synthesized one (`equiv`)
   and passes every bench run (`gatesim`). It was tried again with signoff
-  1.6d on runs r11 to r14, twice on r18, on r19, in r23 and in r25 with the same result.
+  1.6d on runs r11 to r14, twice on r18, on r19, in r23, in r25 and in r27 with the same result.
   Run r20 (`runs/r20_rtl_clones.rst`) judged r18's stage results and trial
   netlists with the check alone: it passes on the synthesized netlist,
   after the scan swap and after scan stitching, and fails as soon as a
@@ -115,10 +115,19 @@ mutants, DRC and goals. One is open:
   core and 75,143 ring cycles) and seed 2 (641,296 and 75,433), no
   difference.
 
-Every own check in `scripts/signoff.sh` passes on r19, 14 of 14:
-floorplan, routed layout, fanout, SLVT, stage report, clock report, scan
-shift, four-state, lockstep with two seeds, view comparison, parasitic
-comparison and hand-off. The view comparison judges every port, and its
+Of the own checks in `scripts/signoff.sh`, 14 of 15 pass on r19 (run
+r27, `runs/r27_four_state_final_netlist.rst`, `scripts/signoff.sh` on
+r25's build at commit 6296472, whose sign-off gave SIGNOFF OPEN, 29
+passed with `record`, open rtl): floorplan, routed layout, fanout, SLVT,
+stage report, clock report, scan shift, four-state on the synthesized
+netlist, lockstep with two seeds, view comparison, parasitic comparison
+and hand-off. The four-state run on the final netlist (`xprop_final`,
+added in r27) fails: `scan_out[3:0]` stay unknown after reset in
+functional mode, since after scan stitching each `scan_out` follows the
+last register of its chain, and chains 0 to 3 end in accumulation sum
+registers without reset; `out_valid`, `desc_ready` and `ring_out_valid`
+are known in every sample. It is a listed miss (Open, below). Run r25,
+before the step was added, passed all 14. The view comparison judges every port, and its
 largest difference is 1.0 ps (`ring_out_data[2]`, late at SS). The
 top-level acceptance check of the abstract (`make abstract-check`, 4
 threads, 48 min) passed on r19's views: all 1,059 reserved M7 tracks free
@@ -228,7 +237,12 @@ Open:
   are settled in the specification without an RTL change;
 - the design is about two fifths over the planned 50,000 cells, mostly in
   the solver and the accumulation;
-- the four-state run uses the synthesized netlist, because Icarus cannot
+- the four-state run on the final netlist fails on `scan_out[3:0]`
+  (run r27, above): `scan_out` is not held low outside test mode as the
+  RTL ties it. The fix belongs in scan insertion (an AND with
+  `test_mode` at each `scan_out` pin) and changes the released database,
+  so it is not made on r19;
+- the four-state run cannot take the RTL, because Icarus cannot
   compile two constructs of `rtl/pimc_ldl.sv`;
 - the lockstep run compares the outputs once a cycle with zero delays,
   holds `scan_en` and `test_mode` at 0, and starts from reset, since the
@@ -259,7 +273,7 @@ Each of these was seen to fail on a bad input.
 | `scripts/abstract_check.tcl` | two instances in a top outline: every reserved M7 track free in the abstract and routed straight across both, and the port paths of each instance timed with each corner's view | an abstract with an M7 obstruction inside channel 2, a missing view, a view without the `pimc` cell |
 | `scripts/rc_check.tcl` | global-route parasitic estimate against the extraction on the longest nets and the worst endpoints (a report) | a missing SPEF |
 | `tests/scan/run.py` | shift through every scan chain of the netlist | a bad input when the check was added (commit 27aed2a) |
-| `tests/xprop/run.sh` | no unknown control output after reset (Icarus, four-state) | a bad input when the check was added (commit 27aed2a) |
+| `tests/xprop/run.sh` | no unknown control output (`out_valid`, `desc_ready`, `ring_out_valid`, `scan_out`) after reset (Icarus, four-state), on the synthesized netlist and, since run r27, on the final netlist | a bad input when the check was added (commit 27aed2a); r19's final netlist (`scan_out[3:0]` unknown, run r27) |
 | `tests/lockstep/run.sh` | the RTL and a gate netlist driven alike (workload and load-limits cases, a solve of random elements, random traffic with resets of either domain, and the error flags `LATE_START`, `OVERRUN`, `SOLVE_MISSED`, `ORDER_ERROR` and `DESC_ERROR` raised and read over the ring, `OVERRUN` both by a run written in a solve and by the next slot), every output but `scan_out` compared in every cycle; stands in for the sign-off's rtl check | a netlist copy with one gate's function swapped (`--mutate`, `u_apply.corrected[3]` AO21 into OA21: `out_y_i` differs at core cycle 1,254) |
 | `tests/solve/run.sh` | the solve bench at one to four lanes, each slot's solves within 29,988 cycles | a bound of 20,000 cycles, five lanes (no completion), a corrupted case file |
 | `scripts/power_sources.py` | generates the bump feed points under each 16 um pad; stops when a pad covers no strap of its rail | the grid before `flow/grid_eco.tcl` (10 pads without a strap), the synthesized database |
