@@ -80,8 +80,8 @@ in functional mode. The fix is in the design's scan insertion: hold each
 ``scan_out`` low outside test mode (an AND with ``test_mode`` at the pin),
 which gives the RTL's functional value and keeps the chains' shift and
 capture, where ``test_mode`` is 1. It changes the released database and
-views, so it is not made on r19; run r28 tries it as an ECO on r18's
-route. The integration notes state the functional behaviour of
+views, so it is not made on r19; runs r28 and r29 try it as an ECO on
+r18's route (``runs/r28_scan_out_gate.rst``). The integration notes state the functional behaviour of
 ``scan_out`` in the meantime.
 
 5. Not run

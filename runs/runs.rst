@@ -37,9 +37,11 @@ r24    r18's base flow on a new machine            GDS, views                   
 r25    closing run again on a new machine          sign-off        +37.7     0         +14.8     0         0      11,580.9
 r26    ECO rerouting changed and clock nets        sign-off        +36.7     0         +15.0               0      11,580.9
 r27    own checks, four-state on final netlist     sign-off        +37.7     0         +14.8     0         0      11,580.9
+r28    scan_out gate at the pin (trial)            sign-off        +36.7     0         +14.8               0      11,581.6
+r29    scan_out gate before pin buffer (trial)     sign-off        +36.7     0         +14.8               0      11,581.6
 =====  ==========================================  ==============  ========  ========  ========  ========  =====  ==============
 
-The records are ``r01_trial_synthesis.rst`` to ``r27_four_state_final_netlist.rst`` in
+The records are ``r01_trial_synthesis.rst`` to ``r28_scan_out_gate.rst`` (which holds r28 and r29) in
 this folder. r16's
 slack is the repair's after the tree step, and r17's after global routing, against the repair's margins (45 ps setup, 25 ps hold), with
 estimated parasitics. r01's area is the synthesized logic area (chip area 31,012 um2 less
@@ -69,4 +71,8 @@ r25's build of r18's route; its figures are its own sign-off's, which
 failed ``rebuilt`` since its views are not the committed ones; the
 ECO's incremental global route reports no overflow, so none is given. r27 ran
 ``scripts/signoff.sh`` on r25's build without a new build; its database
-is r19's, so its figures are r19's sign-off figures.
+is r19's, so its figures are r19's sign-off figures. r28 and r29 are
+trial ECOs (variants ``ecoscan`` and ``ecoscan2``) on r25's build of r18's
+route, r26's ECO with a gate on each ``scan_out``; their figures are
+their own sign-offs', which failed ``rebuilt`` (and ``electrical`` in
+r28), and their incremental global routes report no overflow.

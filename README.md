@@ -239,9 +239,15 @@ Open:
   the solver and the accumulation;
 - the four-state run on the final netlist fails on `scan_out[3:0]`
   (run r27, above): `scan_out` is not held low outside test mode as the
-  RTL ties it. The fix belongs in scan insertion (an AND with
-  `test_mode` at each `scan_out` pin) and changes the released database,
-  so it is not made on r19;
+  RTL ties it. Trial run r29 (`runs/r28_scan_out_gate.rst`) put an AND
+  with `test_mode` between each chain's last flop and its buffer at the
+  pin, as an ECO on r18's route: the four-state run on its final netlist,
+  scan shift (with the scan tracer taught to step through the gate),
+  lockstep and the sign-off passed, `rebuilt` aside, at setup +36.7 ps
+  and hold +14.8 ps; at the pin instead (r28) the sign-off's
+  `electrical` check fails, since the port then meets logic without a
+  buffer. It changes the released database and views and is not in r19;
+  its place in a new build is scan stitching (`flow/scan_stitch.tcl`);
 - the four-state run cannot take the RTL, because Icarus cannot
   compile two constructs of `rtl/pimc_ldl.sv`;
 - the lockstep run compares the outputs once a cycle with zero delays,
