@@ -38,7 +38,9 @@ the same build at commit dcba579, which holds its views
 signoff` from an empty build folder, was repeated at commit e7d107a on a
 new machine (run r25, `runs/r25_closing_run_new_machine.rst`, 3 h 26 min):
 it rebuilt r19's database to the byte, gave the same verdict and the same
-figures in `runs/signoff.csv`, and passed all 14 own checks. r19's verdict
+figures in `runs/signoff.csv`, and passed all 14 own checks of that time
+(run r27 added a fifteenth, the four-state run on the final netlist,
+which fails; see Status). r19's verdict
 is SIGNOFF OPEN, 28 checks passed, open `rtl` (a tool limit, listed in `signoff/pending`), and
 `runs/signoff.csv` holds its figures. Records are
 in `runs/`. The SRAMs have
@@ -159,10 +161,11 @@ r11. The bench, the apply unit bench and the sign-off groups design, bench,
 coverage and mutants pass on it; the arithmetic and the model are
 unchanged.
 
-`make ci` passed in a fresh clone with an empty home at commit 35ef901,
-on a new machine with nothing else running, in 11 minutes at low priority
-(at commit a833705, on the machine before, in 19 minutes beside the first
-stages of the base flow; earlier at commit bc59bbd in about 18 minutes, and
+`make ci` passed in a fresh clone with an empty home at commit a1dfc5e
+in 11 minutes at low priority with nothing else running (likewise at
+commit 35ef901 on a new machine, in 11 minutes; at commit a833705, on the
+machine before, in 19 minutes beside the first stages of the base flow;
+earlier at commit bc59bbd in about 18 minutes, and
 at commit 73ffb08, which holds the ECO stage, in about 26 minutes beside
 the ECO's detailed route). Its eleven steps: lock (nothing to compare in the clone),
 model tests, unit benches (the solve bench at one to four lanes), the
