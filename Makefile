@@ -216,7 +216,10 @@ abstract-check:
 	  -exit scripts/abstract_check.tcl || { echo "abstract-check: FAIL (openroad exit $$?)"; exit 1; }
 
 # Timing ECO on the routed database of variant ECO_FROM, in this variant:
-# repair, reroute of the changed nets, then the flow's final report and GDS
+# repair, an AND with test_mode ahead of each scan_out buffer, reroute of
+# the changed nets and every clock net, then the flow's final report and
+# GDS. The settings stand here, not in variables, since the ECO's stamp
+# holds this recipe's text (runs r26, r29 and r30)
 ECO_FROM ?= base
 eco:
 	test -f $(BUILD_ROOT)/$(ECO_FROM)/results/asap7/pimc/$(ECO_FROM)/6_final.odb
@@ -226,7 +229,7 @@ eco:
 	cp -a $(BUILD_ROOT)/$(ECO_FROM)/objects/asap7/pimc/$(ECO_FROM) $(WORK)/objects/asap7/pimc/$(VARIANT)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  PIMC_ECO_FROM=6_final.odb PIMC_ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L PIMC_ECO_PORT_REACH=20 \
-	  PIMC_ECO_REROUTE=all
+	  PIMC_ECO_REROUTE=clocks PIMC_ECO_SCAN_GATE=AND2x2_ASAP7_75t_R
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report do-gds
 

@@ -5,8 +5,9 @@
 # Run by 'make eco' in a variant whose results are a copy of the routed
 # variant's. Reads the routed database and its extracted
 # parasitics, repairs the remaining setup and hold misses
-# with the flow constraints, reroutes only the nets that changed, and
-# writes 6_1_fill.odb for the flow's final report and GDS.
+# with the flow constraints, gates each scan_out with test_mode, reroutes
+# the nets that changed (and, by PIMC_ECO_REROUTE, every clock net or the
+# whole block), and writes 6_1_fill.odb for the flow's final report and GDS.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
@@ -50,6 +51,60 @@ unset_dont_use [get_lib_cells */HB*xp*]
 # a cloned register with 32 loads the worst, 404 ps). Transitions and
 # loads are repaired first, with a margin, on the extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Each scan_out is held low outside test mode, as the RTL ties it, by an
+# AND with test_mode between the chain's last flop and the buffer at the
+# pin. Without it, scan_out follows the chain's last register in
+# functional mode, and chains 0 to 3 end in registers without reset, so
+# the four-state run on the final netlist found scan_out[3:0] unknown
+# after reset (run r27). At the pin itself the AND fails the sign-off's
+# port buffering (run r28); ahead of the buffer it passes (runs r29, r30).
+# The AND takes test_mode behind its input buffer. Its place in a new
+# base build is the scan stitching (flow/scan_stitch.tcl).
+if { [info exists ::env(PIMC_ECO_SCAN_GATE)] && $::env(PIMC_ECO_SCAN_GATE) ne "" } {
+  set gate_master [[ord::get_db] findMaster $::env(PIMC_ECO_SCAN_GATE)]
+  if { $gate_master eq "NULL" } {
+    error "eco: no master $::env(PIMC_ECO_SCAN_GATE)"
+  }
+  set test_mode [[$block findBTerm test_mode] getNet]
+  set mode_loads [$test_mode getITerms]
+  set mode_buffer [[lindex $mode_loads 0] getInst]
+  if { [llength $mode_loads] != 1 || ![string match BUF* [[$mode_buffer getMaster] getName]] } {
+    error "eco: test_mode does not feed one input buffer"
+  }
+  set mode_net [[$mode_buffer findITerm Y] getNet]
+  set gates 0
+  foreach bterm [$block getBTerms] {
+    if { ![string match {scan_out*} [$bterm getName]] } {
+      continue
+    }
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if { [llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal] } {
+      error "eco: [$bterm getName] is not a port net with one driver and no other load"
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    if { ![string match BUF* [[$buffer getMaster] getName]] } {
+      error "eco: [$bterm getName] is not driven by a buffer"
+    }
+    set input [$buffer findITerm A]
+    set chain_end [$input getNet]
+    set index [regsub -all {[^0-9]} [$bterm getName] {}]
+    set name "scan_out_gate_$index"
+    set inst [odb::dbInst_create $block $gate_master $name]
+    set inner [odb::dbNet_create $block "${name}_out"]
+    $input disconnect
+    $input connect $inner
+    [$inst findITerm A] connect $chain_end
+    [$inst findITerm B] connect $mode_net
+    [$inst findITerm Y] connect $inner
+    set box [$buffer getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr gates
+  }
+  puts "eco: $gates scan outputs gated by test_mode ([$mode_net getName])"
+}
 
 # An output port's last buffer belongs beside its pin. Placement pulled
 # some of them toward the registers that feed them (run r18: out_tone[3]
@@ -219,6 +274,25 @@ if { [info exists ::env(PIMC_ECO_REROUTE)] && $::env(PIMC_ECO_REROUTE) eq "all" 
     }
   }
   puts "eco: wires of all $freed routed nets taken off; the whole block is routed again"
+} elseif { [info exists ::env(PIMC_ECO_REROUTE)] && $::env(PIMC_ECO_REROUTE) eq "clocks" } {
+  # The changed nets and every clock net (signal type CLOCK or a
+  # non-default rule) lose their wires; other signal nets keep theirs.
+  # Keeping the clock nets' wires left 523 spacing violations against the
+  # tree's double-spacing rule (run r21); freeing them routed clean in 40
+  # minutes against 1 h 14 min for the whole block (run r26)
+  set freed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    if { [$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" } {
+      eco_free_net $net
+      incr freed
+    }
+  }
+  puts "eco: wires of $freed clock nets taken off as well"
+} elseif { [info exists ::env(PIMC_ECO_REROUTE)] && $::env(PIMC_ECO_REROUTE) ne "" } {
+  error "eco: PIMC_ECO_REROUTE is $::env(PIMC_ECO_REROUTE), not all or clocks"
 }
 global_connect
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb

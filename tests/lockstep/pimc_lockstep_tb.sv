@@ -267,7 +267,9 @@ module pimc_lockstep_tb;
               differing("out_slot", rtl_out_slot, gate_out_slot),
               differing("out_y_i", rtl_out_y_i, gate_out_y_i),
               differing("out_y_q", rtl_out_y_q, gate_out_y_q),
-              differing("desc_ready", rtl_desc_ready, gate_desc_ready)};
+              differing("desc_ready", rtl_desc_ready, gate_desc_ready),
+              // test_mode stays 0, so scan_out is the RTL's tie-off (low)
+              differing("scan_out", rtl_scan_out, gate_scan_out)};
       core_compares++;
       if (rtl_out_valid) valid_outputs++;
       if (text != "") begin

@@ -89,11 +89,29 @@ def parse(netlist):
     return drivers, pins_of, aliases
 
 
+def from_port(net, port, drivers, pins_of, aliases):
+    """Whether net is the port itself or reaches it through buffers alone."""
+    for _ in range(100):
+        net = aliases.get(net, net)
+        if net == port:
+            return True
+        if net not in drivers:
+            return False
+        inst, pin = drivers[net]
+        cell, pins = pins_of[inst]
+        if not cell.startswith(("BUF", "HB")):
+            return False
+        net = pins.get("A", "")
+    return False
+
+
 def trace(index, drivers, pins_of, aliases):
-    """Flops and inverters from scan_out[index] back to scan_in[index]."""
+    """Flops and inverters from scan_out[index] back to scan_in[index], through
+    buffers, inverters and at most one test_mode gate after the last flop."""
     net = f"scan_out[{index}]"
     flops = 0
     inverters = 0
+    gates = 0
     for _ in range(100000):
         net = aliases.get(net, net)
         if net == f"scan_in[{index}]":
@@ -109,6 +127,14 @@ def trace(index, drivers, pins_of, aliases):
             net = pins.get("A", "")
         elif cell.startswith("INV"):
             inverters += 1
+            net = pins.get("A", "")
+        elif (cell.startswith("AND2") and flops == 0 and gates == 0
+              and from_port(pins.get("B", ""), "test_mode", drivers, pins_of, aliases)):
+            # The gate that holds scan_out low outside test mode (flow/eco.tcl):
+            # one AND2 behind the chain's last flop, its B from the test_mode
+            # port through buffers alone. The bench holds test_mode and
+            # scan_en both at 1, so only this trace tells them apart.
+            gates += 1
             net = pins.get("A", "")
         else:
             return flops, inverters, f"net driven by {cell} {inst}/{pin}"
