@@ -91,7 +91,7 @@ For the analysis the SRAMs draw the power that the specification states
 the logic's power from the workload run.
 
 The drops below were computed by ``scripts/ir_map.tcl`` with OpenROAD's
-analyze_power_grid on the routed design of run r19, at the typical corner,
+analyze_power_grid on the routed design of run r30, at the typical corner,
 with every net toggling once in ten cycles (60.9 mW of cells and SRAMs) and
 the SRAM power above. They rest on typical SRAM models, so they are
 estimates. The sign-off's figure, with the workload's activity, replaces
@@ -105,15 +105,15 @@ VSS   10.4         1.49      ``delaybuf_28_clk`` at (109.1, 96.1) um, in the
                              gap between ``u_acc_ram3`` and ``u_wgt_ram0``
 ====  ===========  ========  =================================================
 
-The sign-off's analysis of the routed design of run r19, with the workload's
-activity at the same feed points, read 1.93% on VDD (13.5 mV) and 1.95% on
-VSS (13.6 mV), both at ``delaybuf_28_clk``. That is the macro's own share of the supply budget. The
+The sign-off's analysis of the routed design of run r30, with the workload's
+activity at the same feed points, read 1.94% on VDD (13.6 mV) and 1.95% on
+VSS (13.6 mV), both at ``delaybuf_28_clk`` (run r19: 1.93% and 1.95%). That is the macro's own share of the supply budget. The
 requirement's 3% per rail covers the drops of all levels together, since
 they add, so the SoC's grid and bumps down to the macro's M9 straps may drop
 at most the remaining 1.0% of either rail at this macro. In run r13 the
 sign-off read 2.43% on VSS, at a cluster of ``clk`` tree buffers in the
 7 um gap between ``u_acc_ram3`` and ``u_wgt_ram0``. The worst VSS point of
-r18 and r19 lies in the same gap, at a lower drop, and the cause of the
+r18, r19 and r30 lies in the same gap, at a lower drop, and the cause of the
 fall was not traced.
 
 The drop maps show the drop at the M2 rails, with the M7 channels shaded
@@ -221,7 +221,8 @@ Scan and test mode
 The macro is full scan with eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 run on ``clk`` and chain 7 on ``clk_ring``
 through the register ring, so no chain crosses between the clocks. Their
-lengths as built in runs r13, r18 (variant ``base``) and r19 (variant ``eco``), which are equal, are given below.
+lengths as built in runs r13, r18 (variant ``base``), r19 and r30 (variant
+``eco``), which are equal, are given below.
 
 =====  ============  =======
 Chain  Clock         Flops
@@ -250,14 +251,21 @@ edge. ``test_mode`` makes the reset synchronizers transparent, so that
 the functional timing with ``scan_en`` at 0. In functional mode both pins
 must be held at 0.
 
-In functional mode each ``scan_out`` still follows the last flop of its
-chain through a buffer at the pin, where the RTL ties it low. Chains 0 to 3
-end in accumulation sum flops without reset, so in a four-state simulation
-of the final netlist ``scan_out[3:0]`` stay unknown after reset until
-those flops are first written, and ``scan_out[7:4]`` are known within four
-cycles of reset (run r27, on r19's final netlist). A top-level simulation
-of the RTL sees 0 on these pins and one of the netlist sees data or X. The
-top should use ``scan_out`` only in test mode.
+In functional mode each ``scan_out`` is held at 0, as the RTL ties it: the
+timing ECO (``flow/eco.tcl``) puts an AND with ``test_mode`` between each
+chain's last flop and the buffer at its pin (run r30). Before it, each
+``scan_out`` followed the last flop of its chain in functional mode, and
+chains 0 to 3 end in accumulation sum flops without reset, so in a
+four-state simulation of r19's final netlist ``scan_out[3:0]`` stayed
+unknown after reset (run r27). On r30's final netlist the four-state run
+finds every control output and ``scan_out`` known after reset, and the
+lockstep run finds ``scan_out`` at 0 in every cycle, as in the RTL.
+
+The Liberty views are written with the ``func`` constraints, where
+``scan_out`` is constant, so since run r30 they give ``scan_out`` no timing
+arc (r19's views had one from each chain's last flop). No view is written
+in ``shift``: the top times ``scan_out`` against its 4 ns shift budget
+from the netlist, its SPEF and ``pimc_shift.sdc``.
 
 Two instances
 =============
@@ -312,24 +320,24 @@ without derates, is given below. The views state it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
 ``clk_ring``, which equal the least and the largest figure of the table.
 
-The figures are from the routed design of run r19 (variant ``eco``), with
+The figures are from the routed design of run r30 (variant ``eco``), with
 its extracted parasitics, as ``make view-compare`` gave them. They rest on
 the typical-only SRAM clock pins, so they are estimates.
 
 ============  ======  ======  =========  ==========  =========
 Clock         Corner  Sinks   Min (ps)   Mean (ps)   Max (ps)
 ============  ======  ======  =========  ==========  =========
-``clk``       SS      9,006   334.9      375.3       437.2
-``clk``       FF      9,006   223.2      253.8       291.2
-``clk_ring``  SS      195     138.4      151.1       171.3
-``clk_ring``  FF      195     85.2       95.9        103.2
+``clk``       SS      9,006   334.3      375.2       436.7
+``clk``       FF      9,006   222.8      253.7       290.6
+``clk_ring``  SS      195     139.2      151.4       171.6
+``clk_ring``  FF      195     84.6       96.1        103.3
 ============  ======  ======  =========  ==========  =========
 
 The top level must reach each clock pin the mean insertion delay ahead of
 its own registers of that clock, so that the macro's registers are clocked
 together with the top's, as the port budgets assume. A clock tree tool that
 balances to the ``max_clock_tree_path`` arc clocks the macro's mean register
-early by the difference of max and mean (61.9 ps for ``clk`` at SS), which
+early by the difference of max and mean (61.5 ps for ``clk`` at SS), which
 the top must then allow for at the ports.
 
 Accuracy of the views
@@ -347,13 +355,14 @@ percent of the core period.
 The differences of the views from the macro for the worst port of each
 group are given below, with the derates applied on both sides. A negative
 figure for an output means that the view states a shorter delay than the
-macro. The figures are from the routed design of run r19 with its
-parasitics and its views (commit dcba579).
+macro. The figures are from the routed design of run r30 with its
+parasitics and its views (commit ee222f2); run r19's differed in the
+sign of two zero figures only.
 
 ==========  ======================  =========  =========
 Ports       Figure                  SS (ps)    FF (ps)
 ==========  ======================  =========  =========
-``in_*``    input setup             -0.0       -0.0
+``in_*``    input setup             -0.0       +0.0
 ``in_*``    input hold              +0.0       +0.0
 ``out_*``   clock to output, late   -0.2       -0.2
 ``out_*``   clock to output, early  -0.4       -0.4
@@ -362,7 +371,7 @@ Ports       Figure                  SS (ps)    FF (ps)
 ``desc_*``  clock to output, late   -0.4       -0.5
 ``desc_*``  clock to output, early  -0.4       -0.4
 ``ring_*``  input setup             -0.0       +0.0
-``ring_*``  input hold              -0.0       +0.0
+``ring_*``  input hold              +0.0       +0.0
 ``ring_*``  clock to output, late   -0.5       -0.5
 ``ring_*``  clock to output, early  -0.7       -0.7
 ==========  ======================  =========  =========
@@ -377,7 +386,8 @@ and the view's delay was 6.3 ps short. The timing ECO of run r19 put a
 buffer at the pin of every output whose driver stood more than 20 um away,
 so that each port net is short.
 
-Inside the macro the hold slack at FF is +14.8 ps (run r19, into
+Inside the macro the hold slack at FF is +14.8 ps (run r30, into
+``u_ring_port.xfer_flags[1]``; run r19 likewise +14.8 ps, into
 ``u_accum.s9_run_sum``). Flat timing of a top with a block on this library
 has read hold inside the block 4 to 6 ps worse than the block alone, which
 this margin covers; the top's sign-off should still time the macro flat
@@ -391,9 +401,9 @@ Views
 
 The views are made by ``make views`` and are written to the variant's
 ``views`` folder in the build. The views in the repository's ``views``
-folder were made from the routed database of run r19 (variant ``eco``: RTL
-of commit 5d80254, flow of commit f18d484, timing ECO of commit 73ffb08)
-with ``flow/views.tcl``, and the sign-off's rebuilt check found them equal
+folder were made from the routed database of run r30 (variant ``eco``: RTL
+of commit 5d80254, flow of commit f18d484, timing ECO of commit 505b8eb)
+with ``flow/views.tcl`` (commit ee222f2), and the sign-off's rebuilt check found them equal
 to the views that its build holds. ``make view-compare`` passes on them.
 The macro is not signed off, so they are not a release.
 

@@ -39,10 +39,11 @@ r26    ECO rerouting changed and clock nets        sign-off        +36.7     0  
 r27    own checks, four-state on final netlist     sign-off        +37.7     0         +14.8     0         0      11,580.9
 r28    scan_out gate at the pin (trial)            sign-off        +36.7     0         +14.8               0      11,581.6
 r29    scan_out gate before pin buffer (trial)     sign-off        +36.7     0         +14.8               0      11,581.6
+r30    scan_out gate and clock reroute in ECO      sign-off        +36.7     0         +14.8               0      11,581.6
 =====  ==========================================  ==============  ========  ========  ========  ========  =====  ==============
 
-The records are ``r01_trial_synthesis.rst`` to ``r28_scan_out_gate.rst`` (which holds r28 and r29) in
-this folder. r16's
+The records are ``r01_trial_synthesis.rst`` to ``r30_scan_out_gate_eco.rst`` (``r28_scan_out_gate.rst``
+holds r28 and r29) in this folder. r16's
 slack is the repair's after the tree step, and r17's after global routing, against the repair's margins (45 ps setup, 25 ps hold), with
 estimated parasitics. r01's area is the synthesized logic area (chip area 31,012 um2 less
 19,702 um2 of macros); r04's is the placed standard-cell area after repair.
@@ -75,4 +76,8 @@ is r19's, so its figures are r19's sign-off figures. r28 and r29 are
 trial ECOs (variants ``ecoscan`` and ``ecoscan2``) on r25's build of r18's
 route, r26's ECO with a gate on each ``scan_out``; their figures are
 their own sign-offs', which failed ``rebuilt`` (and ``electrical`` in
-r28), and their incremental global routes report no overflow.
+r28), and their incremental global routes report no overflow. r30 is the
+ECO of r29 taken into the flow (variant ``eco``) on r25's build of r18's
+route; its database is r29's to the byte, its figures are its own
+sign-off's, which ``runs/signoff.csv`` holds, and its incremental global
+route reports no overflow.

@@ -13,7 +13,7 @@ status are reached over a byte-serial register ring on its own 125 MHz clock.
 
 ![Routed design, signal and clock wiring without the supply grid](doc/images/pimc_routed.png)
 
-The picture shows the routed layout of run r19 (variant `eco`, `make
+The picture shows the routed layout of run r30 (variant `eco`, `make
 picture-routed VARIANT=eco`), with the supply nets hidden. The three dark vertical strips
 are the M7 channels reserved for the SoC, over the accumulator pairs at the
 left and over the east weight bank. The four accumulator SRAMs stand in two
@@ -26,70 +26,66 @@ picture`) and the static drop of each rail in `doc/images/ir_vdd.png` and
 ## Targets and results
 
 The RTL is frozen at commit 5d80254 (see Status). Unless a row says
-otherwise, the figures come from run r19, variant `eco`: run r18's
+otherwise, the figures come from run r30, variant `eco`: run r18's
 database (variant `base`, synthesis to GDS and views from an empty build
 folder by `make views`, started at commit f18d484,
-`runs/r18_tree_in_flow.rst`) after the timing ECO of commit 73ffb08
-(`make eco VARIANT=eco ECO_FROM=base`), then `RECORD=1 make signoff` on
-the same build at commit dcba579, which holds its views
-(`runs/r19_timing_eco.rst`). The ECO repeated from r18's route at commit
-6cc7fdd gave r19's database to the byte (run r22,
-`runs/r22_eco_repeat.rst`). The whole closing run, `RECORD=1 make
-signoff` from an empty build folder, was repeated at commit e7d107a on a
-new machine (run r25, `runs/r25_closing_run_new_machine.rst`, 3 h 26 min):
-it rebuilt r19's database to the byte, gave the same verdict and the same
-figures in `runs/signoff.csv`, and passed all 14 own checks of that time
-(run r27 added a fifteenth, the four-state run on the final netlist,
-which fails; see Status). r19's verdict
-is SIGNOFF OPEN, 28 checks passed, open `rtl` (a tool limit, listed in `signoff/pending`), and
-`runs/signoff.csv` holds its figures. Records are
-in `runs/`. The SRAMs have
-typical-only timing views, so every timing figure is an estimate.
+`runs/r18_tree_in_flow.rst`) after the timing ECO of commit 505b8eb
+(`make eco-views VARIANT=eco ECO_FROM=base`), whose views are committed
+at ee222f2, then `RECORD=1 make signoff` on the same build at commit
+ee222f2 (`runs/r30_scan_out_gate_eco.rst`). The base database is that
+of run r25, which rebuilt it from an empty build folder on this machine
+to the byte of r18's and r24's (`runs/r25_closing_run_new_machine.rst`);
+r30's ECO database equals that of trial run r29 to the byte. r30's
+verdict is SIGNOFF OPEN, 28 checks passed, open `rtl` (a tool limit,
+listed in `signoff/pending`), with all 15 own checks passing, and
+`runs/signoff.csv` holds its figures. Run r19, the release candidate
+before r30, had the same verdict and 14 of 15 own checks. Records are in
+`runs/`. The SRAMs have typical-only timing views, so every timing
+figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +37.7 ps, both modes, extracted (`u_ldl.op[24]` to a lane multiplier operand) | r19 |
-| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +14.8 ps (`u_accum.s8_value` to `s9_run_sum`) | r19 |
+| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +36.7 ps, both modes, extracted (`u_repl_ram` read `rd_out[39]` to `u_ingress.s5_replica_q[1]`) | r30 |
+| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +14.8 ps (`u_slot_ctrl.sym0_done` to `u_ring_port.xfer_flags[1]`) | r30 |
 | Throughput | one element per cycle | 1.0 elements per cycle | bench `workload` |
 | Apply latency | constant, at most 8 cycles | 6 cycles | bench `workload` |
 | Solve time | at most 30,000 cycles after the last symbol-12 element | 24,423 cycles in the bench; 24,576, 16,327, 16,328 and 16,332 at 1 to 4 lanes in the solve unit bench, against 29,988 | bench `workload`, `tests/solve/run.sh` |
-| Size | about 50,000 cells, limit 100,000 | 70,695 synthesized, 81,389 routed (without fill and taps), `SOLVE_LANES` 1 | r19 |
-| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.3 x 270.0 um die (55,958 um2), 52.61% of the starting netlist | r19 |
-| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r19 |
-| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,171 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r19 |
-| SLVT share | at most 35% of cells | 14.15% (11,516 of 81,389) | r19 |
-| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 678.1 ps (s5), multiply-accumulate 768.4 ps (s4), conversion 753.1 ps (s2), reciprocal 504.3 ps (divisor), routed at SS | r19 |
-| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location | r19 |
-| Clock tree | built; port registers near the mean arrival | `clk` skew 93.8 ps at SS and 52.4 ps at FF, routed (`clocks` step of the sign-off script); the sign-off's port budget and skew checks pass | r19 |
-| Clock slew | at most 0.32 ns | every clock pin within 0.32 ns at SS; the sign-off's clock check passes | r19 |
-| Slew, every net | at most 0.32 ns | 0 pins over at every corner, worst 0.294 ns at SS | r19 |
-| Static IR drop | at most 3% per rail | VDD 1.93% (13.5 mV), VSS 1.95% (13.6 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r19 |
-| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r19 |
-| Scan | full scan, separate chains per clock | 7 chains of 1,203 to 1,431 flops on `clk`, 1 of 193 on `clk_ring`; shift passes on the final netlist | r19 |
-| Mutants | 26 of 30, 14 of 20 in control | one survivor in each set, the same two as in r13, which change no output (test plan) | r19 |
-| Coverage | 90% of lines and branches | the sign-off's coverage group passes, lines 99.7% and branches 98.7% | r19 |
-| Gate-level bench | every run on the synthesized and final netlists | passes | r19 |
-| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit; r20 found that it fails once a clone feeds the next state of a cloned register, r23 that listing the unmatched registers as retimed does not help); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2 | r19, r20, r23 |
-| Power | for the IR analysis | 52.7 mW | r19 |
+| Size | about 50,000 cells, limit 100,000 | 70,695 synthesized, 81,397 routed (without fill and taps), `SOLVE_LANES` 1 | r30 |
+| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.3 x 270.0 um die (55,958 um2), 52.61% of the starting netlist | r30 |
+| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r30 |
+| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,171 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r30 |
+| SLVT share | at most 35% of cells | 14.15% (11,516 of 81,397) | r30 |
+| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 684.0 ps (s5), multiply-accumulate 767.8 ps (s4), conversion 767.6 ps (s1), reciprocal 501.7 ps (divisor), routed at SS | r30 |
+| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location | r30 |
+| Clock tree | built; port registers near the mean arrival | `clk` skew 93.9 ps at SS and 52.3 ps at FF, routed (`clocks` step of the sign-off script); the sign-off's port budget and skew checks pass | r30 |
+| Clock slew | at most 0.32 ns | every clock pin within 0.32 ns at SS; the sign-off's clock check passes | r30 |
+| Slew, every net | at most 0.32 ns | 0 pins over at every corner, worst 0.273 ns at SS | r30 |
+| Static IR drop | at most 3% per rail | VDD 1.94% (13.6 mV), VSS 1.95% (13.6 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r30 |
+| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r30 |
+| Scan | full scan, separate chains per clock | 7 chains of 1,203 to 1,431 flops on `clk`, 1 of 193 on `clk_ring`; shift passes on the final netlist; `scan_out` held at 0 outside test mode | r30 |
+| Mutants | 26 of 30, 14 of 20 in control | one survivor in each set (29 of 30, 19 of 20), the same two as in r13, which change no output (test plan) | r30 |
+| Coverage | 90% of lines and branches | the sign-off's coverage group passes, lines 99.7% and branches 98.7% | r30 |
+| Gate-level bench | every run on the synthesized and final netlists | passes | r30 |
+| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit; r20 found that it fails once a clone feeds the next state of a cloned register, r23 that listing the unmatched registers as retimed does not help); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2, every output compared | r30, r20, r23 |
+| Power | for the IR analysis | 52.7 mW | r30 |
 
-Stage report of r19 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
+Stage report of r30 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
 
 ```
-apply                s5           86     0   1098.0    678.1    150.7  u_apply.s4_rows[4]$_DFF_P_/QN -> u_apply.s5_sum_i[23]$_DFF_P_/D
-multiply-accumulate  s1          333     0   1199.0    785.1     37.7  u_solve_ctrl.u_ldl.op[24]$_SDFFCE_PP0P_/QN -> ...u_cmac.s1_a_im[1]$_DFF_P__clone1/D
+apply                s5           86     0   1103.0    684.0    146.2  u_apply.s4_rows[4]$_DFF_P_/QN -> u_apply.s5_sum_i[23]$_DFF_P_/D
+multiply-accumulate  s1          333     0   1209.0    777.2     40.0  ...u_backsub.source[0]$_SDFFCE_PN0P__clone5/QN -> ...u_cmac.s1_a_im[5]$_DFF_P__clone3/D
 Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
-  apply                s5           678.1 ps  ok
-  multiply-accumulate  s4           768.4 ps  ok
-  conversion           s2           753.1 ps  ok
-  reciprocal           divisor      504.3 ps  ok
+  apply                s5           684.0 ps  ok
+  multiply-accumulate  s4           767.8 ps  ok
+  conversion           s1           767.6 ps  ok
+  reciprocal           divisor      501.7 ps  ok
 ```
 
 ## Status
 
 The macro is not signed off, and release 1.0 is not made
-(`doc/release_notes.rst`; `signoff run --release` on r19's build at commit
-2efcb9d gave SIGNOFF FAIL, 29 passed, failed rtl, the one open item, with
-`record` passed). The sign-off of run r19 gave SIGNOFF
+(`doc/release_notes.rst`; `signoff run --release` on r30's build at commit e296536 gave SIGNOFF
+FAIL, 29 passed, failed rtl, the one open item, with `record` passed). The sign-off of run r30 gave SIGNOFF
 OPEN with 28 checks passed:
 lock, rebuilt, placement, size, structure, design, grid, crossings,
 electrical, parasitics, slack, corners, LVS, coverage, bench, equiv, power,
@@ -97,10 +93,11 @@ clocks, constrained, exceptions, sdc, macros, IR, routing, gatesim,
 mutants, DRC and goals. One is open:
 - rtl (open, with a reason that starts with 'tool:'): the check cannot
   match the registers that cloning by location adds (749 registers of the
-  final netlist and 1,200 of the RTL without a partner in r19, as in r13
-  and r18), although the final netlist equals the synthesized one (`equiv`)
+  final netlist and 1,200 of the RTL without a partner in r30, as in r13,
+  r18 and r19), although the final netlist equals the synthesized one (`equiv`)
   and passes every bench run (`gatesim`). It was tried again with signoff
-  1.6d on runs r11 to r14, twice on r18, on r19, in r23, in r25 and in r27 with the same result.
+  1.6d on runs r11 to r14, twice on r18, on r19, in r23, in r25, in r27 and
+  in r30 (alone and in the sign-off) with the same result.
   Run r20 (`runs/r20_rtl_clones.rst`) judged r18's stage results and trial
   netlists with the check alone: it passes on the synthesized netlist,
   after the scan swap and after scan stitching, and fails as soon as a
@@ -112,45 +109,41 @@ mutants, DRC and goals. One is open:
   RTL under the check's `[[retimed]]` setting: 2,912 were then without a
   partner and the check failed as before, so the setting is not used. In its place the project's
   lockstep run (`tests/lockstep/run.sh`) drives the RTL and the final
-  netlist alike and compares every output but `scan_out` in every cycle;
-  on r19's final netlist it passed in the sign-off with seed 1 (638,831
-  core and 75,143 ring cycles) and seed 2 (641,296 and 75,433), no
+  netlist alike and compares every output in every cycle (`scan_out`
+  since r30); on r30's final netlist it passed with seed 1 (638,831 core
+  and 75,143 ring cycles) and seed 2 (641,296 and 75,433), no
   difference.
 
-Of the own checks in `scripts/signoff.sh`, 14 of 15 pass on r19 (run
-r27, `runs/r27_four_state_final_netlist.rst`, `scripts/signoff.sh` on
-r25's build at commit 6296472, whose sign-off gave SIGNOFF OPEN, 29
-passed with `record`, open rtl): floorplan, routed layout, fanout, SLVT,
-stage report, clock report, scan shift, four-state on the synthesized
-netlist, lockstep with two seeds, view comparison, parasitic comparison
-and hand-off. The four-state run on the final netlist (`xprop_final`,
-added in r27) fails: `scan_out[3:0]` stay unknown after reset in
-functional mode, since after scan stitching each `scan_out` follows the
-last register of its chain, and chains 0 to 3 end in accumulation sum
-registers without reset; `out_valid`, `desc_ready` and `ring_out_valid`
-are known in every sample. It is a listed miss (Open, below). Run r25,
-before the step was added, passed all 14. The view comparison judges every port, and its
-largest difference is 1.0 ps (`ring_out_data[2]`, late at SS). The
-top-level acceptance check of the abstract (`make abstract-check`, 4
-threads, 48 min) passed on r19's views: all 1,059 reserved M7 tracks free
-and routed straight across both instances without a violation, and 24 port
-paths per corner of the two instances timed with the late and early
-views, none negative, the least 42.8 ps (`runs/r10_abstract_check.rst`,
-`runs/r19_timing_eco.rst`).
+All 15 own checks of `scripts/signoff.sh` pass on r30: floorplan, routed
+layout, fanout, SLVT, stage report, clock report, scan shift, four-state
+on the synthesized and on the final netlist, lockstep with two seeds, view
+comparison, parasitic comparison and hand-off. The view comparison judges
+every port, and its largest difference is 1.0 ps (`ring_out_data[2]`,
+late at SS). The top-level acceptance check of the abstract (`make
+abstract-check`, 4 threads, 17 min beside the sign-off) passed on r30's
+views: all 1,059 reserved M7 tracks free and routed straight across both
+instances without a violation, and 24 port paths per corner of the two
+instances timed with the late and early views, none negative, the least
+43.2 ps (`runs/r10_abstract_check.rst`, `runs/r30_scan_out_gate_eco.rst`).
 
-Run r19 is the timing ECO (`flow/eco.tcl`, `make eco`) on r18's routed
-database. It put a buffer at the pin of the seven outputs whose last buffer
-placement had left 23 to 121 um inside (`out_tone[3]` the farthest, which
-r18's view comparison had failed by 6.3 ps), swapped one cell's threshold
-voltage on the setup path and inserted 22 hold buffers, with margins of
-25 ps setup and 15 ps hold. A first attempt that rerouted only the changed
-nets stood at 523 router violations after three passes and was stopped;
-the second took every wire off and routed the whole block again along the
-kept global routes, with no violation in 1 h 58 min. Setup rose from +6.6
-to +37.7 ps and hold at FF from +4.1 to +14.8 ps, which leaves more than
-the 4 to 6 ps by which hold inside a block has read worse in flat
-top-level timing on this library. `make signoff` builds variant `base`,
-the ECO and its views (`make eco-views`), and judges `eco`.
+Run r30 is the timing ECO (`flow/eco.tcl`, `make eco`) on r18's routed
+database, as committed at 505b8eb. After the repair of transitions it puts
+an AND with `test_mode` between each chain's last flop and the buffer at
+its `scan_out` pin, so that `scan_out` is 0 outside test mode as the RTL
+ties it (run r27 had found `scan_out[3:0]` unknown after reset on r19's
+final netlist, since chains 0 to 3 end in registers without reset). It
+puts a buffer at the pin of the seven outputs whose last buffer placement
+had left 23 to 121 um inside (`out_tone[3]` the farthest, which r18's view
+comparison had failed by 6.3 ps), repairs setup and hold with margins of
+25 ps and 15 ps, and reroutes the changed nets and every clock net, clean
+after 38 minutes of detailed route. Run r19, the ECO before it, rerouted
+the whole block (1 h 14 min of detailed route in r25), and gave setup
++37.7 ps and the same hold. A reroute of the changed nets alone does not
+converge here (r21: 523 violations, every one a clock net's double
+spacing). Hold at FF is +14.8 ps, which leaves more than the 4 to 6 ps by
+which hold inside a block has read worse in flat top-level timing on this
+library. `make signoff` builds variant `base`, the ECO and its views
+(`make eco-views`), and judges `eco`.
 
 RTL freeze is declared at commit 5d80254: the RTL (`rtl/`) and
 `design.json` have not changed since, and later changes need a reason from
@@ -161,8 +154,9 @@ r11. The bench, the apply unit bench and the sign-off groups design, bench,
 coverage and mutants pass on it; the arithmetic and the model are
 unchanged.
 
-`make ci` passed in a fresh clone with an empty home at commit a1dfc5e
-in 11 minutes at low priority with nothing else running (likewise at
+`make ci` passed in a fresh clone with an empty home at commit e296536
+in 12 minutes at low priority beside the release run (at commit a1dfc5e
+in 11 minutes with nothing else running; likewise at
 commit 35ef901 on a new machine, in 11 minutes; at commit a833705, on the
 machine before, in 19 minutes beside the first stages of the base flow;
 earlier at commit bc59bbd in about 18 minutes, and
@@ -174,6 +168,17 @@ flow through global placement with the floorplan and placed-design checks,
 the lockstep run on the synthesized netlist (the error-flag phase
 included), and `signoff run --early`.
 
+Closed in run r30 (`runs/r30_scan_out_gate_eco.rst`):
+- the four-state run's miss on the final netlist (run r27): `scan_out` is
+  held at 0 outside test mode by an AND with `test_mode` ahead of each
+  pin buffer, as trial run r29 had shown; at the pin itself (trial r28)
+  the sign-off's `electrical` check failed on port buffering;
+- `scan_out` is compared in the lockstep run, and the scan tracer steps
+  only through a gate whose second input comes from `test_mode`;
+- the ECO's run time: the changed nets and every clock net are rerouted
+  (38 minutes of detailed route) in place of the whole block (1 h 14 min
+  in r25), as trial run r26 had shown, at 1.0 ps less setup slack.
+
 Closed in run r19 (`runs/r19_timing_eco.rst`):
 - the thin setup and hold margins of r18 (+6.6 and +4.1 ps), now +37.7
   and +14.8 ps;
@@ -182,7 +187,7 @@ Closed in run r19 (`runs/r19_timing_eco.rst`):
 - a completed run of the timing ECO stage.
 
 Closed in run r18 (`runs/r18_tree_in_flow.rst`):
-- the static drop on VSS, 1.95% against 2.43% in r13 (1.95% in r19). The
+- the static drop on VSS, 1.95% against 2.43% in r13 (1.95% in r19 and r30). The
   worst point is still in the gap between `u_acc_ram3` and `u_wgt_ram0`,
   and the cause of the fall was not traced.
 
@@ -209,8 +214,8 @@ M8/M9 grid ECO; the stacked SRAM gap.
 
 Open:
 - the rtl check's matching of cloned registers (tool limit, above);
-- `clk` skew is 93.8 ps routed at SS in r19 (r18 93.7, r13 94.9, r12 75.3,
-  r11 55.3). Four attempts on the tree are recorded: the replayed script
+- `clk` skew is 93.9 ps routed at SS in r30 (r19 93.8, r18 93.7, r13 94.9,
+  r12 75.3, r11 55.3). Four attempts on the tree are recorded: the replayed script
   changes in r13's tree step (113.4 ps after the step), the builder without
   delay derates (r15, no change), the split of the two largest clock gates
   (r16, 111.9 ps), and the split with the script changes (r17 on r13's
@@ -223,34 +228,30 @@ Open:
   the ECO mends this after routing, and a new build of `base` would place
   them as r18 did;
 - an ECO that reroutes only the changed nets does not converge here: run
-  r21 (`runs/r21_eco_changed_nets.rst`) repeated the first ECO attempt and
-  read its 523 router violations, all of them the clock nets' non-default
-  rule (double spacing on M1 and M2) against rails and neighbours, on
-  clock nets that keep their wires; the released ECO therefore routes the
-  whole block again. Run r26 (`runs/r26_eco_clock_nets.rst`, a trial
-  whose change is given in its record, not in the flow) freed the clock
-  nets as well: clean in 40 minutes of detailed route against 1 h 14 min,
-  setup +36.7 ps against +37.7 ps; not adopted, since it changes the
-  released database and views for run time alone;
+  r21 (`runs/r21_eco_changed_nets.rst`) read its 523 router violations,
+  all of them the clock nets' non-default rule (double spacing on M1 and
+  M2) against rails and neighbours, on clock nets that keep their wires;
+  the ECO therefore frees every clock net's wires as well (r26, r30);
+- the `scan_out` gate is made by the ECO, not by scan stitching, so that
+  the base database stays r18's; a new base build should make it in
+  `flow/scan_stitch.tcl`, where the pin buffers are made;
+- the Liberty views are written with the functional constraints, where
+  `scan_out` is now constant, so they give `scan_out` no arc, and no view
+  is written in shift mode: the top times the scan ports in shift from the
+  netlist, its SPEF and `pimc_shift.sdc` (integration notes, scan and test
+  mode);
+- r30's commit was not built from an empty folder: its base database is
+  r25's from-empty build of r18's, and its ECO equals trial r29's to the
+  byte, so the closing run from an empty folder was last made at r25, on
+  r19's ECO;
 - the descriptor inputs carry two hold cells each (about 220 ps at SS),
   added by the tree step's hold repair behind the delayed macro branch of
-  `clk`; the top's setup slack at these ports is 136.2 ps at SS;
+  `clk`; the top's setup slack at these ports is 136.0 ps at SS (r30);
 - the review findings S2 and S3 are settled by stating the behaviour in the
   interface document, and their recommended RTL fixes are open; S1 and S4
   are settled in the specification without an RTL change;
 - the design is about two fifths over the planned 50,000 cells, mostly in
   the solver and the accumulation;
-- the four-state run on the final netlist fails on `scan_out[3:0]`
-  (run r27, above): `scan_out` is not held low outside test mode as the
-  RTL ties it. Trial run r29 (`runs/r28_scan_out_gate.rst`) put an AND
-  with `test_mode` between each chain's last flop and its buffer at the
-  pin, as an ECO on r18's route: the four-state run on its final netlist,
-  scan shift (with the scan tracer taught to step through the gate),
-  lockstep and the sign-off passed, `rebuilt` aside, at setup +36.7 ps
-  and hold +14.8 ps; at the pin instead (r28) the sign-off's
-  `electrical` check fails, since the port then meets logic without a
-  buffer. It changes the released database and views and is not in r19;
-  its place in a new build is scan stitching (`flow/scan_stitch.tcl`);
 - the four-state run cannot take the RTL, because Icarus cannot
   compile two constructs of `rtl/pimc_ldl.sv`;
 - the lockstep run compares the outputs once a cycle with zero delays,
@@ -281,9 +282,9 @@ Each of these was seen to fail on a bad input.
 | `scripts/view_compare.tcl` | the late and early Liberty views against the macro's own timing at every port and corner, with derates and without, within 5 ps, and the clock insertion delay | a view with one setup arc moved by 20 ps, a missing database, a truncated view, r13's first views (no derates, no early view); judged at every port, r18's views (`out_tone[3]`, -6.3 ps, before the ECO's port buffers) |
 | `scripts/abstract_check.tcl` | two instances in a top outline: every reserved M7 track free in the abstract and routed straight across both, and the port paths of each instance timed with each corner's view | an abstract with an M7 obstruction inside channel 2, a missing view, a view without the `pimc` cell |
 | `scripts/rc_check.tcl` | global-route parasitic estimate against the extraction on the longest nets and the worst endpoints (a report) | a missing SPEF |
-| `tests/scan/run.py` | shift through every scan chain of the netlist | a bad input when the check was added (commit 27aed2a) |
+| `tests/scan/run.py` | shift through every scan chain of the netlist, through buffers, inverters and one AND behind the last flop whose second input comes from `test_mode` through buffers alone | a bad input when the check was added (commit 27aed2a); r29's final netlist with the AND of chain 0 on `scan_en` (run r30: chain 0 broken, 1,377 mismatches) |
 | `tests/xprop/run.sh` | no unknown control output (`out_valid`, `desc_ready`, `ring_out_valid`, `scan_out`) after reset (Icarus, four-state), on the synthesized netlist and, since run r27, on the final netlist | a bad input when the check was added (commit 27aed2a); r19's final netlist (`scan_out[3:0]` unknown, run r27) |
-| `tests/lockstep/run.sh` | the RTL and a gate netlist driven alike (workload and load-limits cases, a solve of random elements, random traffic with resets of either domain, and the error flags `LATE_START`, `OVERRUN`, `SOLVE_MISSED`, `ORDER_ERROR` and `DESC_ERROR` raised and read over the ring, `OVERRUN` both by a run written in a solve and by the next slot), every output but `scan_out` compared in every cycle; stands in for the sign-off's rtl check | a netlist copy with one gate's function swapped (`--mutate`, `u_apply.corrected[3]` AO21 into OA21: `out_y_i` differs at core cycle 1,254) |
+| `tests/lockstep/run.sh` | the RTL and a gate netlist driven alike (workload and load-limits cases, a solve of random elements, random traffic with resets of either domain, and the error flags `LATE_START`, `OVERRUN`, `SOLVE_MISSED`, `ORDER_ERROR` and `DESC_ERROR` raised and read over the ring, `OVERRUN` both by a run written in a solve and by the next slot), every output compared in every cycle (`scan_out` since run r30); stands in for the sign-off's rtl check | a netlist copy with one gate's function swapped (`--mutate`, `u_apply.corrected[3]` AO21 into OA21: `out_y_i` differs at core cycle 1,254); r26's final netlist, without the `scan_out` gate (run r30: `scan_out` 0xf1 against 0x0 at core cycle 16) |
 | `tests/solve/run.sh` | the solve bench at one to four lanes, each slot's solves within 29,988 cycles | a bound of 20,000 cycles, five lanes (no completion), a corrupted case file |
 | `scripts/power_sources.py` | generates the bump feed points under each 16 um pad; stops when a pad covers no strap of its rail | the grid before `flow/grid_eco.tcl` (10 pads without a strap), the synthesized database |
 | `scripts/ir_map.tcl` | static drop per rail at the feed points, with the drop maps | a feed point on no M9 strap |
@@ -305,7 +306,7 @@ OpenROAD-flow-scripts (`FLOW_HOME`), Python 3 with pytest.
 | `make signoff` | everything above from a clean build as variant `base`, the timing ECO on its routed database as variant `eco` and the views of `eco` (`make eco-views`), then `signoff run` on `eco` with every group in both modes beside the project's own checks on the result (`scripts/signoff.sh`; `RECORD=1` records the figures in `runs/signoff.csv`; `SIGNOFF_VARIANT=base` judges the flow's own result) |
 | `make grt` | through global routing and its repair, to judge a placement before the detailed route |
 | `make eco-views VARIANT=eco ECO_FROM=base` | the released database: variant `base` through its views, the timing ECO (`make eco-build`, which runs `make eco` again only when the content of the routed database, `flow/eco.tcl` or the recipe changed), and the views of `eco` |
-| `make eco VARIANT=eco ECO_FROM=base` | the timing ECO on a routed variant (`flow/eco.tcl`): transitions repaired with the extracted parasitics, a buffer at the pin of every output whose driver stands more than 20 um away, setup and hold repaired with 25 and 15 ps margins, the new and resized cells legalized, the whole block routed again along the kept global routes, final report and GDS |
+| `make eco VARIANT=eco ECO_FROM=base` | the timing ECO on a routed variant (`flow/eco.tcl`): transitions repaired with the extracted parasitics, an AND with `test_mode` ahead of each `scan_out` pin buffer, a buffer at the pin of every output whose driver stands more than 20 um away, setup and hold repaired with 25 and 15 ps margins, the new and resized cells legalized, the changed nets and every clock net routed again, final report and GDS |
 | `make stage-report-routed view-compare rc-check` | the routed stage report, the comparison of the Liberty views with the macro's timing, the parasitic comparison |
 | `make clock-report CLOCK_DB=4_cts.odb` | insertion delay and skew of each clock, by clock gate |
 | `make check-floorplan check-placed` | the floorplan, scan and constraint checks on the placed design |
@@ -330,5 +331,5 @@ folder.
 | `flow/` | flow settings and hooks, floorplan generator |
 | `scripts/` | the project's own checks, reports and generators, CI and sign-off drivers |
 | `signoff/` | sign-off configuration, the specification's limits, bump feed points, pending list |
-| `views/` | LEF abstract and Liberty views of the last closing run's database (r19), generated by `flow/views.tcl` |
+| `views/` | LEF abstract and Liberty views of the last closing run's database (r30), generated by `flow/views.tcl` |
 | `runs/` | table of runs and a record of each run that decided something |
