@@ -170,5 +170,5 @@ and its database stay those of r18; in a new base build its place is
 ==========
 
 The ECO ran once here, at 8 threads; the build from an empty folder of
-this commit is run r31. The ``scan_out`` arcs that the views no longer
+this commit is run r31, which gave the same database to the byte. The ``scan_out`` arcs that the views no longer
 carry were not replaced by a shift-mode view.

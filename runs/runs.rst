@@ -40,9 +40,10 @@ r27    own checks, four-state on final netlist     sign-off        +37.7     0  
 r28    scan_out gate at the pin (trial)            sign-off        +36.7     0         +14.8               0      11,581.6
 r29    scan_out gate before pin buffer (trial)     sign-off        +36.7     0         +14.8               0      11,581.6
 r30    scan_out gate and clock reroute in ECO      sign-off        +36.7     0         +14.8               0      11,581.6
+r31    closing run of r30 from an empty folder     sign-off        +36.7     0         +14.8     0         0      11,581.6
 =====  ==========================================  ==============  ========  ========  ========  ========  =====  ==============
 
-The records are ``r01_trial_synthesis.rst`` to ``r30_scan_out_gate_eco.rst`` (``r28_scan_out_gate.rst``
+The records are ``r01_trial_synthesis.rst`` to ``r31_closing_run_empty_build.rst`` (``r28_scan_out_gate.rst``
 holds r28 and r29) in this folder. r16's
 slack is the repair's after the tree step, and r17's after global routing, against the repair's margins (45 ps setup, 25 ps hold), with
 estimated parasitics. r01's area is the synthesized logic area (chip area 31,012 um2 less
@@ -80,4 +81,6 @@ r28), and their incremental global routes report no overflow. r30 is the
 ECO of r29 taken into the flow (variant ``eco``) on r25's build of r18's
 route; its database is r29's to the byte, its figures are its own
 sign-off's, which ``runs/signoff.csv`` holds, and its incremental global
-route reports no overflow.
+route reports no overflow. r31 rebuilt r30 from an empty folder; its
+database is r30's to the byte and its figures are its own sign-off's,
+equal to r30's.

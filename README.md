@@ -35,7 +35,12 @@ at ee222f2, then `RECORD=1 make signoff` on the same build at commit
 ee222f2 (`runs/r30_scan_out_gate_eco.rst`). The base database is that
 of run r25, which rebuilt it from an empty build folder on this machine
 to the byte of r18's and r24's (`runs/r25_closing_run_new_machine.rst`);
-r30's ECO database equals that of trial run r29 to the byte. r30's
+r30's ECO database equals that of trial run r29 to the byte. The whole
+closing run, `RECORD=1 make signoff` from an empty build folder, was
+repeated at commit e296536 (run r31, `runs/r31_closing_run_empty_build.rst`,
+2 h 37 min): it rebuilt r30's database and views to the byte, gave the
+same verdict, left `runs/signoff.csv` unchanged, and passed all 15 own
+checks. r30's
 verdict is SIGNOFF OPEN, 28 checks passed, open `rtl` (a tool limit,
 listed in `signoff/pending`), with all 15 own checks passing, and
 `runs/signoff.csv` holds its figures. Run r19, the release candidate
@@ -240,10 +245,6 @@ Open:
   is written in shift mode: the top times the scan ports in shift from the
   netlist, its SPEF and `pimc_shift.sdc` (integration notes, scan and test
   mode);
-- r30's commit was not built from an empty folder: its base database is
-  r25's from-empty build of r18's, and its ECO equals trial r29's to the
-  byte, so the closing run from an empty folder was last made at r25, on
-  r19's ECO;
 - the descriptor inputs carry two hold cells each (about 220 ps at SS),
   added by the tree step's hold repair behind the delayed macro branch of
   `clk`; the top's setup slack at these ports is 136.0 ps at SS (r30);
