@@ -264,6 +264,10 @@ Open:
 - the bench does not see the last weight write at the ports, so it holds
   `SOLVE_CYCLES` after a late solve to a window of about 430 cycles, from
   the reads of the register before and after the value changed;
+- `flow/eco.tcl` makes the `scan_out` gate and the output port buffer
+  with seven lines of the same shape (the duplicate finder's one report
+  on this change); they were not merged into one procedure, since any edit
+  of the script runs the ECO again;
 - detailed routing still spends most of its first passes on end-of-line
   keep-out at M2 cell pins, a known weakness of the router's pin access on
   this library.
