@@ -76,7 +76,9 @@
       "+test=overrun",
       "+test=load_limits",
       "+test=order",
-      "+test=reset_in_symbol0"
+      "+test=reset_in_symbol0",
+      "+test=solve_end",
+      "+test=reset_in_mask"
     ]
   },
   "spec": "doc/specification.rst",

@@ -318,6 +318,7 @@ module pimc #(
   logic [1023:0] acc_rdata;
   logic          last_done;
   logic          symbol13_seen;
+  logic          symbol12_seen;
   logic          event_slot;
 
   pimc_accum u_accum (
@@ -343,6 +344,7 @@ module pimc #(
     .acc_rdata     (acc_rdata),
     .last_done     (last_done),
     .symbol13_seen (symbol13_seen),
+    .symbol12_seen (symbol12_seen),
     .event_slot    (event_slot)
   );
 
@@ -436,6 +438,7 @@ module pimc #(
     .s1_slot_loaded    (s1_slot_loaded),
     .last_done         (last_done),
     .symbol13_seen     (symbol13_seen),
+    .symbol12_seen     (symbol12_seen),
     .event_slot        (event_slot),
     .accum_access      (accum_access),
     .solve_enable      (solve_enable),

@@ -28,6 +28,7 @@ module pimc_accum (
 
   output logic          last_done,
   output logic          symbol13_seen,
+  output logic          symbol12_seen,
   output logic          event_slot
 );
 
@@ -711,24 +712,26 @@ module pimc_accum (
 
   // Events leave with the write stage of their run, so the solve never
   // starts before the last symbol-12 word is written.
-  logic [2:0] s9_event;
-  logic [2:0] s10_event;
-  logic [2:0] s11_event;
-  logic [2:0] s12_event;
+  logic [3:0] s9_event;
+  logic [3:0] s10_event;
+  logic [3:0] s11_event;
+  logic [3:0] s12_event;
   logic       s8_last;
+  logic       s8_symbol12;
   logic       s8_symbol13;
 
   assign s8_last     = (s8_symbol == 4'd12) & (s8_chain == 3'd7) & (s8_prb == 7'd105) & (s8_tone == 4'd11);
+  assign s8_symbol12 = s8_symbol == 4'd12;
   assign s8_symbol13 = s8_symbol == 4'd13;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      s9_event   <= 3'd0;
-      s10_event  <= 3'd0;
-      s11_event  <= 3'd0;
-      s12_event  <= 3'd0;
+      s9_event   <= 4'd0;
+      s10_event  <= 4'd0;
+      s11_event  <= 4'd0;
+      s12_event  <= 4'd0;
     end else begin
-      s9_event   <= {s8_slot, s8_valid & s8_symbol13, s8_valid & s8_last};
+      s9_event   <= {s8_valid & s8_symbol12, s8_slot, s8_valid & s8_symbol13, s8_valid & s8_last};
       s10_event  <= s9_event;
       s11_event  <= s10_event;
       s12_event  <= s11_event;
@@ -738,5 +741,6 @@ module pimc_accum (
   assign last_done     = s12_event[0];
   assign symbol13_seen = s12_event[1];
   assign event_slot    = s12_event[2];
+  assign symbol12_seen = s12_event[3];
 
 endmodule

@@ -223,9 +223,11 @@ module pimc_apply (
 
   assign s1_slot_toggle = s1_valid & s2_slot_seen & (s1_slot ^ s2_last_slot);
 
-  // A solve starting in the same cycle is about to rewrite the standby
-  // bank, so that bank is not switched in.
-  assign bank_switch = s1_slot_toggle & s2_standby_ready & ~solve_start;
+  // A solve that ends in the toggle's cycle is switched in, because slot
+  // control abandons only a busy solve. A solve starting in the same
+  // cycle is about to rewrite the standby bank, so that bank is not
+  // switched in.
+  assign bank_switch = s1_slot_toggle & (s2_standby_ready | solve_done) & ~solve_start;
 
   assign read_bank      = s2_active_bank ^ bank_switch;
   assign read_addr      = {read_bank, s1_chain, s1_prb};

@@ -139,6 +139,7 @@ module pimc_desc (
   assign header_accept  = header & (opcode_write | opcode_commit) & ~header_blocked;
 
   logic payload;
+  logic payload_dropped;
   logic payload_orphan;
   logic payload_blocked;
   logic payload_store;
@@ -147,6 +148,7 @@ module pimc_desc (
   logic stall;
 
   assign payload         = head_valid & ~head[63] & ~resync;
+  assign payload_dropped = head_valid & ~head[63] & resync;
   assign payload_orphan  = payload & ~command;
   assign payload_blocked = payload & command & busy_valid & (command_parity == busy_slot);
   assign payload_store   = payload & command & ~payload_blocked;
@@ -159,11 +161,15 @@ module pimc_desc (
 
   // A header before the count is reached also drops a lone replica
   // half. A payload word for the slot in use closes its command.
+  logic commit_refused;
+
   assign desc_error = (header & command)
                     | (header & ~(opcode_write | opcode_commit))
                     | (header & (opcode_write | opcode_commit) & header_blocked)
+                    | payload_dropped
                     | payload_orphan
-                    | payload_blocked;
+                    | payload_blocked
+                    | commit_refused;
 
   // ============================================================
   // Command state
@@ -215,13 +221,38 @@ module pimc_desc (
   // Loaded marks
   // ============================================================
 
+  // A parity whose commands lost words since its last COMMIT is marked
+  // lost, and its next COMMIT is refused. Words dropped after a core
+  // reset belong to a command of either parity.
+  logic [1:0] lost;
+  logic [1:0] lost_set;
+  logic [1:0] lost_now;
+  logic [1:0] commit_taken;
+  logic [1:0] refused;
   logic [1:0] loaded_set;
   logic [1:0] loaded_clear;
 
   for (genvar p = 0; p < 2; p++) begin : g_loaded
-    assign loaded_set[p]   = header_accept & opcode_commit & (parity == 1'(p));
+    assign lost_set[p]     = (((header & command) | payload_blocked) & (command_parity == 1'(p)))
+                           | (header & opcode_write & header_blocked & (parity == 1'(p)))
+                           | payload_dropped;
+    assign lost_now[p]     = lost[p] | lost_set[p];
+    assign commit_taken[p] = header_accept & opcode_commit & (parity == 1'(p));
+    assign refused[p]      = commit_taken[p] & lost_now[p];
+    assign loaded_set[p]   = commit_taken[p] & ~lost_now[p];
     assign loaded_clear[p] = (header_accept & opcode_write & (parity == 1'(p)))
+                           | refused[p]
                            | (s1_valid & s1_slot_toggle & (s1_slot != 1'(p)));
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        lost[p] <= 1'b0;
+      end else if (commit_taken[p]) begin
+        lost[p] <= 1'b0;
+      end else if (lost_set[p]) begin
+        lost[p] <= 1'b1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
@@ -233,6 +264,8 @@ module pimc_desc (
       end
     end
   end
+
+  assign commit_refused = |refused;
 
   // ============================================================
   // Macro ports

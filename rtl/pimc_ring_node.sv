@@ -218,6 +218,7 @@ module pimc_ring_node (
   // ============================================================
 
   logic [31:0] read_value;
+  logic [31:8] read_held;
   logic [7:0]  forward_data;
 
   always_comb begin
@@ -231,6 +232,14 @@ module pimc_ring_node (
       ADDR_SOLVE_CYCLES: read_value = {16'd0, solve_cycles};
       default:           read_value = 32'd0;
     endcase
+  end
+
+  // Bytes 3 to 5 come from the value seen at byte 2, so that a transfer
+  // between them cannot tear the read
+  always_ff @(posedge clk_ring) begin
+    if (byte_count == 3'd2) begin
+      read_held <= read_value[31:8];
+    end
   end
 
   // Byte 0 gets the done bit here or one hop less, a read gets its data
@@ -251,17 +260,17 @@ module pimc_ring_node (
       end
       3'd3: begin
         if (frame_target && !frame_write) begin
-          forward_data = read_value[15:8];
+          forward_data = read_held[15:8];
         end
       end
       3'd4: begin
         if (frame_target && !frame_write) begin
-          forward_data = read_value[23:16];
+          forward_data = read_held[23:16];
         end
       end
       3'd5: begin
         if (frame_target && !frame_write) begin
-          forward_data = read_value[31:24];
+          forward_data = read_held[31:24];
         end
       end
       default: begin

@@ -21,6 +21,7 @@ module pimc_slot_ctrl (
 
   input  logic        last_done,
   input  logic        symbol13_seen,
+  input  logic        symbol12_seen,
   input  logic        event_slot,
   input  logic        accum_access,
 
@@ -135,16 +136,18 @@ module pimc_slot_ctrl (
   // ============================================================
 
   // Counted from the cycle in which the last symbol-12 element is at
-  // the input ports to the cycle of the last weight write. The element
-  // is registered one cycle after the ports, so the count restarts at 2.
+  // the input ports to the cycle of the last weight write. Its event
+  // comes 12 cycles after the ports, in element order, so the count
+  // restarts at 13. Symbol-12 elements that come during a solve are
+  // misordered and must not move its start.
   logic [15:0] elapsed;
   logic [15:0] write_elapsed;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       elapsed <= 16'hffff;
-    end else if (s1_valid && (s1_symbol == 4'd12)) begin
-      elapsed <= 16'd2;
+    end else if (symbol12_seen && !solve_busy) begin
+      elapsed <= 16'd13;
     end else if (elapsed != 16'hffff) begin
       elapsed <= elapsed + 16'd1;
     end

@@ -22,6 +22,16 @@ module pimc_tb;
   localparam int  REPEAT_DELAY         = 100;
   localparam int  LATE_PAUSE           = 2000;
   localparam int  TRANSFER_RING_CYCLES = 32;
+  localparam int  SNAPSHOT_ATTEMPTS    = 28;
+  localparam int  SNAPSHOT_FRAMES      = 12;
+  localparam int  SNAPSHOT_LEAD        = 60;
+  localparam int  SNAPSHOT_STEP        = 5;
+  localparam int  DONE_AT_TOGGLE_WRITE = 29999;
+  localparam int  DELAY_ELEMENTS       = 5864;
+  localparam int  MISORDER_DELAY       = 7716;
+  localparam int  ORDERED_SOLVE_CYCLES = 24409;
+  localparam int  CUT_MASK_WORDS       = 40;
+  localparam real CUT_RESET_NS         = 40.0;
   localparam real RING_PERIOD_NS       = 8.0;
   localparam real WATCHDOG_NS          = 1.0e6;
 
@@ -1301,6 +1311,9 @@ module pimc_tb;
         desc_put(header(OPCODE_REPLICA, 1, 20, 1));
         desc_put(64'h0000_AAAA_AAAA_AAAA);
         desc_put(header(OPCODE_COMMIT, 1, 0, 0));
+        // The cut command marks parity 1 lost, so that COMMIT is refused
+        // and clears the mark. A second COMMIT loads slot B.
+        desc_put(header(OPCODE_COMMIT, 1, 0, 0));
         // parity in use
         desc_put(header(OPCODE_MASK, 0, 0, 1));
         desc_put(64'h0000_0000_FFFF_FFFF);
@@ -1358,7 +1371,7 @@ module pimc_tb;
   // ============================================================
   // A core reset hits a replica burst between edges in symbol 0 of
   // slot A, with a word and an element both being transferred. The
-  // payload words after it are dropped without a flag, and the slot,
+  // payload words after it are dropped with DESC_ERROR, and the slot,
   // neither loaded nor whole, raises SYM0_MISSING and MASK_NOT_LOADED
   // at its late solve point only. The ring keeps its loads, and slot B
   // must be solved with them.
@@ -1425,6 +1438,10 @@ module pimc_tb;
           end
         join
         desc_put(header(OPCODE_COMMIT, 1, 0, 0));
+
+        // The words dropped after the reset mark both parities lost, so
+        // that COMMIT is refused and slot B is loaded again in full.
+        load_slot(plan_b, 1);
       end
     join
     ring_expect(REG_CONTROL, 32'h3, "CONTROL after the core reset");
@@ -1432,7 +1449,7 @@ module pimc_tb;
     ring_expect(REG_LOAD_REPLICA, 32'h0, "LOAD_REPLICA after the core reset");
     ring_expect(REG_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES after the core reset");
     ring_expect(REG_SLOT_COUNT, 32'h0, "SLOT_COUNT after the core reset");
-    expect_status(0, "before the solve point of the slot of the reset");
+    expect_status(FLAG_DESC_ERROR, "before the solve point of the slot of the reset");
 
     // the first symbol-13 element is the slot's solve point
     drive_element(plan_a, 0, 13, 0, 0, 0, TAG_NONE);
@@ -1786,6 +1803,278 @@ module pimc_tb;
   endtask
 
   // ============================================================
+  // Run: reset_ring, reads across a transfer
+  // ============================================================
+  // SLOT_COUNT stands at 255 and is read in frames back to back while
+  // one more slot toggle brings 256. Its transfer reaches the ring at a
+  // time that the bench does not control, so each attempt starts the
+  // frames one ring cycle later, over the seven of a frame, and the
+  // toggle a few core cycles later. Some reads then meet the transfer
+  // between their bytes, and every read must return 255 or 256.
+  task automatic run_ring_snapshot();
+    slot_plan plan;
+    frame_t   frame;
+    int       reads_old;
+    int       reads_new;
+    int       reads_torn;
+    plan       = new(1101, 0);
+    reads_old  = 0;
+    reads_new  = 0;
+    reads_torn = 0;
+    start_up();
+    stream_tag = TAG_NONE;
+
+    for (int attempt = 0; attempt < SNAPSHOT_ATTEMPTS; attempt++) begin
+      int  attempt_old;
+      int  attempt_new;
+      bit  went_back;
+
+      // SLOT_COUNT at 255 from a core reset
+      core_reset_assert();
+      wait_core_cycles(40);
+      core_reset_release();
+      wait_core_cycles(4);
+      slot_toggles(plan, 256);
+      ring_expect(REG_SLOT_COUNT, 255, "SLOT_COUNT before the last toggle");
+
+      // reads back to back, one more toggle among them
+      ring_idle(attempt % 7);
+      ring_frames.delete();
+      fork
+        for (int f = 0; f < SNAPSHOT_FRAMES; f++) ring_send(6, {80'b0, 32'h0, 8'h05, 8'h00});
+        begin
+          wait_core_cycles(SNAPSHOT_LEAD + attempt * SNAPSHOT_STEP);
+          drive_element(plan, 1 - int'(in_slot), 0, 0, 0, 0, stream_tag);
+          drive_idle(1);
+        end
+      join
+      ring_idle(8);
+
+      // every read 255 or 256, never back
+      expect_equal($sformatf("frames read back in attempt %0d", attempt), ring_frames.size(), SNAPSHOT_FRAMES);
+      attempt_old = 0;
+      attempt_new = 0;
+      went_back   = 1'b0;
+      while (ring_frames.size() != 0) begin
+        bit [31:0] value;
+        frame = ring_frames.pop_front();
+        value = frame.bytes[47:16];
+        if (frame.length != 6 || frame.bytes[15:0] != 16'h0580) begin
+          fail($sformatf("SLOT_COUNT frame in attempt %0d came back as %0d bytes 0x%012h", attempt, frame.length, frame.bytes[47:0]));
+        end else if (value == 255) begin
+          if (attempt_new != 0) went_back = 1'b1;
+          attempt_old++;
+        end else if (value == 256) begin
+          attempt_new++;
+        end else begin
+          reads_torn++;
+          fail($sformatf("SLOT_COUNT read 0x%08h in attempt %0d, expected 255 or 256", value, attempt));
+        end
+      end
+      if (went_back) fail($sformatf("SLOT_COUNT read 255 after 256 in attempt %0d", attempt));
+      if (attempt_old == 0 || attempt_new == 0)
+        fail($sformatf("attempt %0d read 255 %0d times and 256 %0d times, expected both", attempt, attempt_old, attempt_new));
+      reads_old += attempt_old;
+      reads_new += attempt_new;
+      ring_expect(REG_SLOT_COUNT, 256, "SLOT_COUNT after the last toggle");
+    end
+    $display("SLOT_COUNT reads: 255 %0d, 256 %0d, other %0d", reads_old, reads_new, reads_torn);
+    expect_status(FLAG_ORDER_ERROR, "after the slot toggles");
+  endtask
+
+  // ============================================================
+  // Run: solve_end, solve end at the toggle
+  // ============================================================
+  // Symbol 13, chain by chain within each tone, makes the apply read a
+  // weight word at every element, and each read delays the solve by
+  // one cycle. DELAY_ELEMENTS puts the last weight write of slot A
+  // in cycle 29,999 after its last symbol-12 element, one cycle before
+  // the next slot's first element, so that slot must use A's weights.
+  // One more element in slot B puts the write in the toggle's own
+  // cycle, so B's solve is abandoned and slot C stays on A's weights.
+  task automatic run_done_at_toggle();
+    slot_plan  plan_a;
+    slot_plan  plan_b;
+    slot_plan  plan_c;
+    bit [31:0] cycles_a;
+    load_set(0, "overrun_a");
+    plan_a = new(701, 0);
+    plan_b = new(702, 0);
+    plan_c = new(703, 0);
+    start_up();
+    load_slot(plan_a, 0);
+    load_slot(plan_b, 1);
+    ring_settle();
+
+    // slot A, its solve ending one cycle before the toggle
+    stream_tag = TAG_NONE;
+    drive_slot(plan_a, 0, SHORT_SLOT);
+    drive_delaying_symbol13(plan_a, 0, DELAY_ELEMENTS);
+    wait_next_slot();
+
+    // slot B with A's weights from its first element
+    stream_tag = 0;
+    fork
+      drive_slot(plan_b, 1, SHORT_SLOT);
+      begin
+        wait_core_cycles(2000);
+        expect_equal("cycles from the last symbol-12 element to slot B", toggle_gap, NEXT_SLOT_GAP);
+        expect_status(solve_flags(0) | FLAG_ORDER_ERROR, "after the solve of slot A");
+        ring_read(REG_SOLVE_CYCLES, cycles_a);
+        expect_equal("SOLVE_CYCLES of slot A", cycles_a, DONE_AT_TOGGLE_WRITE);
+      end
+    join
+
+    // slot B, its last weight write in the cycle of the toggle
+    drive_delaying_symbol13(plan_b, 1, DELAY_ELEMENTS + 1);
+    wait_next_slot();
+
+    // slot C keeps A's weights
+    fork
+      drive_chains(plan_c, 0, 0, 0, 1);
+      begin
+        wait_core_cycles(200);
+        expect_equal("cycles from the last symbol-12 element to slot C", toggle_gap, NEXT_SLOT_GAP);
+        expect_status(FLAG_ORDER_ERROR | FLAG_OVERRUN, "after the solve of slot B",
+                      FLAG_PIVOT_FLOOR | FLAG_WEIGHT_CLAMP);
+        ring_expect(REG_SOLVE_CYCLES, cycles_a, "SOLVE_CYCLES after the abandoned solve of slot B");
+        ring_expect(REG_SLOT_COUNT, 2, "SLOT_COUNT in slot C");
+      end
+    join
+  endtask
+
+  // the first count elements of symbol 13 chain by chain within each
+  // tone, then its last element
+  task automatic drive_delaying_symbol13(slot_plan plan, int parity, int count);
+    for (int i = 0; i < count; i++) begin
+      drive_element(plan, parity, 13, i % CHAINS, i / (CHAINS * TONES), i / CHAINS % TONES, stream_tag);
+    end
+    drive_element(plan, parity, 13, CHAINS - 1, PRBS - 1, TONES - 1, stream_tag);
+    drive_idle(SYMBOL_GAP);
+  endtask
+
+  // ============================================================
+  // Run: solve_end, symbol 12 in the solve
+  // ============================================================
+  // A symbol-12 element of tone 5 comes again while the solve of slot
+  // A runs. It closes no run, so the solve goes on, and SOLVE_CYCLES
+  // must still count from the last symbol-12 element of the slot.
+  task automatic run_symbol12_in_solve();
+    slot_plan  plan_a;
+    slot_plan  plan_b;
+    bit [31:0] cycles_a;
+    longint    earliest_write;
+    longint    latest_write;
+    load_set(0, "overrun_a");
+    plan_a = new(701, 0);
+    plan_b = new(702, 0);
+    start_up();
+    load_slot(plan_a, 0);
+    ring_settle();
+
+    stream_tag = TAG_NONE;
+    drive_slot(plan_a, 0, SHORT_SLOT);
+    while (core_cycle < last_symbol12_cycle + MISORDER_DELAY - 1) drive_idle(1);
+    drive_element(plan_a, 0, 12, 0, 0, 5, stream_tag);
+    drive_idle(SYMBOL_GAP);
+    fork
+      wait_next_slot();
+      await_solve_cycles(32'h0, last_symbol12_cycle + NEXT_SLOT_GAP - 1, cycles_a, earliest_write, latest_write);
+    join
+    expect_equal("SOLVE_CYCLES with a symbol-12 element in the solve", cycles_a, ORDERED_SOLVE_CYCLES);
+    if (cycles_a < earliest_write - last_symbol12_cycle || cycles_a > latest_write - last_symbol12_cycle)
+      fail($sformatf("SOLVE_CYCLES %0d, last weight write %0d to %0d cycles after the last symbol-12 element",
+                     cycles_a, earliest_write - last_symbol12_cycle, latest_write - last_symbol12_cycle));
+
+    // slot B with A's weights
+    stream_tag = 0;
+    drive_chains(plan_b, 1, 0, 0, 1);
+    expect_status(solve_flags(0) | FLAG_ORDER_ERROR, "after the solve of slot A");
+    ring_expect(REG_SOLVE_CYCLES, cycles_a, "SOLVE_CYCLES in slot B");
+  endtask
+
+  // ============================================================
+  // Run: reset_in_mask
+  // ============================================================
+  // Parity 1 holds the masks of an earlier load when its next load is
+  // cut by a core reset after 40 mask words. The source goes on as if
+  // nothing happened, so its COMMIT must be refused and slot C counts
+  // as not loaded. A MASK command cut by a REPLICA header of the same
+  // parity leaves slot E not loaded in the same way. A whole load of
+  // parity 1 after that is taken, and slot G is solved.
+  task automatic run_reset_in_mask();
+    slot_plan  plan_a;
+    slot_plan  plan_b;
+    slot_plan  plan_c;
+    bit [31:0] cycles_g;
+    longint    earliest_write;
+    longint    latest_write;
+    plan_a = new(701, 0);
+    plan_b = new(702, 0);
+    plan_c = new(703, 0);
+    start_up();
+    load_slot(plan_a, 1);
+    ring_settle();
+
+    // slot B of parity 0 in use
+    stream_tag = TAG_NONE;
+    drive_chains(plan_b, 0, 0, 0, 0);
+
+    // load of parity 1 cut by a core reset
+    desc_start();
+    desc_put(header(OPCODE_MASK, 1, 0, SYMBOLS * 8));
+    for (int i = 0; i < CUT_MASK_WORDS; i++) desc_put({32'b0, plan_c.mask_word(i / 8, i % 8)});
+    core_reset_assert();
+    #(CUT_RESET_NS);
+    rst_n = 1'b1;
+    for (int i = CUT_MASK_WORDS; i < SYMBOLS * 8; i++) desc_put({32'b0, plan_c.mask_word(i / 8, i % 8)});
+    load_replicas(plan_c, 1);
+    desc_put(header(OPCODE_COMMIT, 1, 0, 0));
+    expect_status(FLAG_DESC_ERROR, "after the load cut by a core reset");
+    ring_expect(REG_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES after the core reset");
+
+    // slot C of parity 1, not loaded
+    drive_symbol(plan_c, 1, 0);
+    drive_element(plan_c, 1, 12, CHAINS - 1, PRBS - 1, TONES - 1, stream_tag);
+    drive_idle(SYMBOL_GAP);
+    expect_status(FLAG_ORDER_ERROR | FLAG_MASK_NOT_LOADED, "at the solve point of slot C");
+    wait_next_slot();
+
+    // slot D with no weights, a MASK command of parity 1 cut by a header
+    drive_chains(plan_b, 0, 0, 0, 0);
+    expect_status(FLAG_ORDER_ERROR, "in slot D");
+    ring_expect(REG_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES after slot C");
+    desc_start();
+    desc_put(header(OPCODE_MASK, 1, 0, SYMBOLS * 8));
+    for (int i = 0; i < CUT_MASK_WORDS; i++) desc_put({32'b0, plan_c.mask_word(i / 8, i % 8)});
+    load_replicas(plan_c, 1);
+    desc_put(header(OPCODE_COMMIT, 1, 0, 0));
+    expect_status(FLAG_DESC_ERROR, "after a MASK command cut by a header");
+
+    // slot E of parity 1, not loaded
+    drive_symbol(plan_c, 1, 0);
+    drive_element(plan_c, 1, 12, CHAINS - 1, PRBS - 1, TONES - 1, stream_tag);
+    drive_idle(SYMBOL_GAP);
+    expect_status(FLAG_ORDER_ERROR | FLAG_MASK_NOT_LOADED, "at the solve point of slot E");
+    wait_next_slot();
+
+    // slot F with no weights, then a whole load of parity 1
+    drive_chains(plan_b, 0, 0, 0, 0);
+    expect_status(FLAG_ORDER_ERROR, "in slot F");
+    ring_expect(REG_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES after slot E");
+    load_slot(plan_a, 1);
+    expect_status(0, "after a whole load of parity 1");
+
+    // slot G of parity 1, solved
+    drive_symbol(plan_a, 1, 0);
+    drive_element(plan_a, 1, 12, CHAINS - 1, PRBS - 1, TONES - 1, stream_tag);
+    drive_idle(SYMBOL_GAP);
+    await_solve_cycles(32'h0, last_symbol12_cycle + NEXT_SLOT_GAP - 1, cycles_g, earliest_write, latest_write);
+    expect_status(FLAG_ORDER_ERROR, "after the solve of slot G", FLAG_PIVOT_FLOOR | FLAG_WEIGHT_CLAMP);
+    ring_expect(REG_SLOT_COUNT, 32'h4, "SLOT_COUNT in slot G");
+  endtask
+
+  // ============================================================
   // Main
   // ============================================================
   initial begin
@@ -1799,16 +2088,24 @@ module pimc_tb;
       burst_count[b] = 0;
     end
     case (test_name)
-      "workload":         run_workload();
-      "reset_core":       run_reset_core();
-      "reset_ring":       run_reset_ring();
-      "descriptors":      run_descriptors();
-      "gated_symbol0":    run_gated_symbol0();
-      "late_symbol12":    run_late_symbol12();
-      "overrun":          run_overrun();
-      "load_limits":      run_load_limits();
-      "order":            run_order();
-      "reset_in_symbol0": run_reset_in_symbol0();
+      "workload":          run_workload();
+      "reset_core":        run_reset_core();
+      "reset_ring": begin
+        run_reset_ring();
+        run_ring_snapshot();
+      end
+      "descriptors":       run_descriptors();
+      "gated_symbol0":     run_gated_symbol0();
+      "late_symbol12":     run_late_symbol12();
+      "overrun":           run_overrun();
+      "load_limits":       run_load_limits();
+      "order":             run_order();
+      "reset_in_symbol0":  run_reset_in_symbol0();
+      "solve_end": begin
+        run_done_at_toggle();
+        run_symbol12_in_solve();
+      end
+      "reset_in_mask":     run_reset_in_mask();
       default: fail({"unknown test ", test_name});
     endcase
     drive_idle(20);

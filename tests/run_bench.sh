@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-$PWD/build/tests/bench}
 tests=(workload reset_core reset_ring descriptors gated_symbol0 late_symbol12
-       overrun load_limits order reset_in_symbol0)
+       overrun load_limits order reset_in_symbol0 solve_end
+       reset_in_mask)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi

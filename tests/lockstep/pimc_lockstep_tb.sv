@@ -1033,13 +1033,16 @@ module pimc_lockstep_tb;
     end
     if (error_flags & FLAG_OVERRUN) fail("error flags: the late solve of slot A was abandoned");
 
-    // slot B, with parity 0 committed again for slot C
+    // slot B, with parity 0 committed again for slot C. The header of
+    // slot A for its own parity marked parity 0 lost, so the first
+    // COMMIT is refused and the second one loads it.
     @(negedge clk);
     toggle_cycle = core_cycle + 1;
     fork
       random_symbol(0, 1, state);
       begin
         wait_core_cycles(500);
+        desc_put(header(OPCODE_COMMIT, 0, 0, 0));
         desc_put(header(OPCODE_COMMIT, 0, 0, 0));
       end
     join

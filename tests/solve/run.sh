@@ -11,13 +11,13 @@ mkdir -p "$build"
 # Solve bound
 # The solve starts 12 cycles after the last symbol-12 element is at the
 # in_ ports (s1, ingress s2 to s5, accumulation s6 to s8, events s9 to
-# s12). The bank is marked ready the cycle after done, and the next slot's
-# first element switches banks in s1, one cycle after the ports. A slot
-# 30,000 cycles later thus gets the new weights if start to done takes at
-# most 29,988 cycles. SOLVE_BOUND is set only to see the check fail.
+# s12). The next slot's first element switches banks in s1, one cycle
+# after the ports, also when done comes in that cycle. A slot 30,000
+# cycles later thus gets the new weights if start to done takes at most
+# 29,989 cycles. SOLVE_BOUND is set only to see the check fail.
 slot_gap=30000
 latency=12
-bound=${SOLVE_BOUND:-$((slot_gap - latency))}
+bound=${SOLVE_BOUND:-$((slot_gap + 1 - latency))}
 if ! [[ $bound =~ ^[0-9]+$ ]]; then
   echo "SOLVE FAIL bound '$bound' is not a cycle count"
   exit 1
