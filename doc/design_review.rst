@@ -157,10 +157,16 @@ test plan in the specification.
      - A short core reset during a mask load, or a late descriptor burst,
        leaves old classes of the same parity in use without notice.
      - A loaded mark per parity is set by ``COMMIT`` and cleared by a
-       ``MASK`` or ``REPLICA`` write, by reset and at slot end. A slot not
-       loaded at its first element counts as gated and is not solved
-       (``MASK_NOT_LOADED``).
-     - descriptors, reset_core
+       ``MASK`` or ``REPLICA`` write, by reset and at slot end. A lost mark
+       per parity, set when a command's words are cut, rejected or dropped
+       after a core reset, has the next ``COMMIT`` of that parity rejected
+       with ``DESC_ERROR``. A slot not loaded at its first element counts
+       as gated and is not solved (``MASK_NOT_LOADED``). Words taken by the
+       port but not written when ``rst_n`` falls are lost without a flag if
+       no payload word of their command follows, so the integration notes
+       ask for a full reload after a reset that met an open or waiting
+       command.
+     - descriptors, reset_core, reset_in_mask
    * - C2
      - serious
      - One load for all four diagonals suppresses the pilot replica (G33 at
@@ -227,12 +233,13 @@ The recommended RTL fixes of S2 and S3 remain open.
      - Settled. The multiply-accumulate unit stays at four stages, and the
        lane multiplier's setup is closed in the flow (register cloning and
        repair margins), not by a deeper lane. The regrouping of all eight
-       chains remains the fix if the depth must grow. The solve bench now
+       chains remains the fix if the depth must grow. The solve bench
        measures every lane count: 24,576, 16,327, 16,328 and 16,332 cycles
-       at 1 to 4 lanes, against 29,988 (30,000 less the 12-cycle
-       accumulation latency).
+       at 1 to 4 lanes, against 29,989 (30,001, the cycle in which the next
+       slot's first element is in s1, less the 12-cycle accumulation
+       latency).
      - solve unit testbench at 1 to 4 lanes (``tests/solve/run.sh``), which
-       fails above 29,988 cycles; late_symbol12 at 1 lane
+       fails above 29,989 cycles; late_symbol12 at 1 lane
    * - S2
      - moderate
      - Symbol 13 arrives with the chain changing at every element, which

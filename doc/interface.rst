@@ -112,8 +112,10 @@ weight banks                contents kept, both banks marked not ready, outputs 
 solve                       abandoned with no flag
 accumulator words           contents kept, unusable until a slot whose symbol 0 is taken whole
 slot in use                 none
-loaded marks                both clear
-descriptor command          discarded, payload words dropped until the next header
+loaded and lost marks       all clear
+descriptor command          discarded with any words waiting in the port and a held replica
+                            half, payload words dropped until the next header, each with
+                            ``DESC_ERROR`` and setting the lost marks of both parities
 mask and replica words      contents kept
 configuration in the core   defaults (``CONTROL`` 0x3, loads 0x000100 and 0x000004) until the
                             first transfer after the reset
@@ -136,7 +138,9 @@ A ring reset leaves the core running. Its effects are listed below.
 Item                        State after a ring reset
 ==========================  ====================================================================
 ring bytes                  dropped during reset, and after it until ``ring_in_valid`` has been
-                            low at an edge at which the ring is out of reset
+                            low at an edge at which the ring is out of reset. A dropped byte is
+                            neither forwarded nor acted on, and ``ring_out_valid`` stays low for
+                            it.
 ring registers              defaults (table in Registers)
 configuration in the core   kept until the first transfer after the reset, which brings the defaults
 flags not yet transferred   kept in the core and delivered at the first transfer
@@ -256,17 +260,18 @@ Bank switch
 
 The weights sit in two banks. A solve writes the bank not in use, marks it
 not ready at its start, and marks it ready when all 848 weight words are
-written. At a slot toggle, if the other bank is ready, the apply switches to
-it and its ready mark is cleared. The toggling element and all later elements
-of that slot use the new bank. Because the ready mark is cleared at the
-switch, a slot that was not solved leaves the apply on the bank it already
-uses. The weights of slot n therefore act from the first element of slot n+1,
-and the weights of the last solved slot stay in use until a newer solve
-completes.
+written. At a slot toggle the apply switches to the other bank if that bank
+is ready or its solve ends in time, as given in Requests that meet (solve end
+and slot toggle), and the bank's ready mark is cleared. The toggling element
+and all later elements of that slot use the new bank. Because the ready mark
+is cleared at the switch, a slot that was not solved leaves the apply on the
+bank it already uses. The weights of slot n therefore act from the first
+element of slot n+1, and the weights of the last solved slot stay in use
+until a newer solve completes.
 
-A solve that has not marked its bank ready when the next slot's first element
-is at the ports is abandoned. Its bank stays not ready, ``OVERRUN`` is set,
-and the apply keeps its bank.
+A solve that does not end in time for the next slot's first element is
+abandoned at that element. Its bank stays not ready, ``OVERRUN`` is set, and
+the apply keeps its bank.
 
 Descriptor stream
 =================
@@ -276,7 +281,9 @@ A descriptor word is transferred at a rising edge of ``clk`` at which
 withdraw a word that has not been transferred. ``desc_ready`` is low during a
 core reset (see Reset timing), while a mask or replica write waits for its
 macro, and while a ``COMMIT`` waits for earlier writes to reach their macros.
-Outside a core reset it is never low for more than four cycles in a row.
+With an ordered element stream it is never low for more than four cycles in a
+row outside a core reset. A misordered stream that reads a new mask or
+replica word in every cycle can hold it low for as long as it does so.
 The cycles in which a write waits follow the element stream's reads of the
 slot in use. Its replica macro is read only for PRBs whose mask class is a
 pilot class, so while mask words of the slot in use were never written
@@ -335,9 +342,12 @@ Command rules
 
 The slot in use is the ``in_slot`` of the last valid element taken since the
 last core reset, counting an element taken at the same edge as the
-descriptor word and any taken while the word waits in the port. Right after
-a core reset no slot is in use. Each slot parity
-has a loaded mark. The outcome of every case is given below.
+descriptor word and any taken while the word waits in the port. A word is
+decoded in the cycle after the edge that takes it, or, while an earlier word
+still waits for its macro, in the cycle after that word is written. Right
+after a core reset no slot is in use. Each slot parity has a loaded mark and
+a lost mark. The lost mark records that words meant for the parity were
+lost. The outcome of every case is given below.
 
 =====================================================  ===================================================================
 Case                                                   Outcome
@@ -346,28 +356,41 @@ Case                                                   Outcome
 the same with count 0                                  loaded mark cleared, nothing written
 payload word of an open command                        one mask word written, or one replica half held and the macro
                                                        word written after the second half
-``COMMIT`` header, parity not in use                   loaded mark set once every earlier payload word is in its macro,
+``COMMIT`` header, parity not in use, lost mark clear  loaded mark set once every earlier payload word is in its macro,
                                                        address and count ignored
-header of any opcode for the parity in use             ``DESC_ERROR``, no effect, its payload words dropped
-reserved opcode                                        ``DESC_ERROR``, no effect, its payload words dropped
+``COMMIT`` header, parity not in use, lost mark set    ``DESC_ERROR``, loaded mark left clear, lost mark cleared
+header of any opcode for the parity in use             ``DESC_ERROR``, no effect, except that a ``MASK`` or ``REPLICA``
+                                                       header sets the lost mark of its parity
+reserved opcode                                        ``DESC_ERROR``, no effect
 payload word with no open command                      ``DESC_ERROR``, dropped
 payload word past the count                            ``DESC_ERROR``, dropped
-header before the count is reached                     ``DESC_ERROR``, words already written stay, a held replica half is
-                                                       discarded, then the header is decoded as usual
-payload word after its parity has become the slot      ``DESC_ERROR``, dropped with the rest of the command
-in use
-payload words after a core reset                       dropped without a flag until the next header
+header before the count is reached                     ``DESC_ERROR``, lost mark of the open command's parity set, words
+                                                       already written stay, a held replica half is discarded, then the
+                                                       header is decoded as usual
+payload word after its parity has become the slot      ``DESC_ERROR``, dropped, command closed, lost mark of its parity
+in use                                                 set
+payload words after a core reset                       each dropped with ``DESC_ERROR`` until the next header, lost
+                                                       marks of both parities set
 =====================================================  ===================================================================
 
+A rejected header, for the parity in use or of a reserved opcode, opens no
+command, and a command cut because its parity has become the slot in use is
+closed. The payload words that follow either are therefore words with no open
+command, each dropped with ``DESC_ERROR``, and the next header is decoded as
+usual, with no ``DESC_ERROR`` for the cut command.
+
 A slot toggle away from parity p clears the loaded mark of p, and a core
-reset clears both. The loaded mark of a slot's parity is read at the slot's
-first element, which is its toggle or the first valid element after a core
-reset. If it is clear, every PRB-symbol of the slot counts as gated, the
-slot is not solved, and ``MASK_NOT_LOADED`` is set at its solve point. To solve a slot, its
-masks and replicas must therefore be written and committed after the
-previous slot of the same parity has ended and before the slot starts. A
-``COMMIT`` alone is enough when the words from an earlier slot are still
-wanted.
+reset clears both. A lost mark is cleared by a ``COMMIT`` of its parity that
+is not for the slot in use, and by a core reset. The loaded mark of a slot's
+parity is read at the slot's first element, which is its toggle or the first
+valid element after a core reset. If it is clear, every PRB-symbol of the
+slot counts as gated, the slot is not solved, and ``MASK_NOT_LOADED`` is set
+at its solve point. To solve a slot, its masks and replicas must therefore be
+written and committed after the previous slot of the same parity has ended
+and before the slot starts. A ``COMMIT`` alone is enough when the words from
+an earlier slot are still wanted and the lost mark of the parity is clear.
+After a ``COMMIT`` rejected for its lost mark, a whole load of the parity and
+its ``COMMIT`` load it as usual.
 
 Register ring
 =============
@@ -427,14 +450,18 @@ Address  Name              Access  Reset         Content
 
 Unused bits read 0 and ignore writes. A 1 written to a flag bit of
 ``STATUS`` clears it, and a 0 leaves it. A flag that arrives in the same
-cycle as its clear stays set. ``STATUS[31]`` is live and read-only.
+cycle as its clear stays set. ``STATUS[31]`` is read-only and not sticky.
 ``SLOT_COUNT`` wraps from 65535 to 0. ``SOLVE_CYCLES`` counts the cycles from
-the one in which the slot's last symbol-12 element was at the ``in_`` ports
-to the one of the last weight write, and saturates at 65535. For a late
-solve it counts from the most recent symbol-12 element of any chain, PRB and
-tone at the ports, of the same slot or an earlier one, and reads 65535 if
-none came after the last core reset. The loads are used as given in the solve
-section of the specification.
+the one in which a symbol-12 element was at the ``in_`` ports to the one of
+the last weight write, and saturates at 65535. For an ordinary solve that
+element is the slot's last symbol-12 element (12, 7, 105, 11), which starts
+the solve. For a late solve it is the most recent symbol-12 element of any
+chain, PRB and tone at the ports before the symbol-13 element that starts
+the solve, of the same slot or an earlier one, and the register reads 65535
+if none came after the last core reset. Symbol-12 elements that come while a
+solve runs are not counted. An abandoned solve leaves the register
+unchanged. The loads are used as given in the solve section of the
+specification.
 
 Status flags
 ------------
@@ -448,7 +475,11 @@ Bit    Flag                 Set when
 0      ``ORDER_ERROR``      a valid element is not the successor of the previous one
 1      ``SYM0_MISSING``     a slot reaches its solve point and its symbol 0 was not taken whole and in
                             order from (chain 0, PRB 0, tone 0) to (chain 7, PRB 105, tone 11) after
-                            the last core reset
+                            the last core reset. The order is judged from the most recent symbol-0
+                            element (chain 0, PRB 0, tone 0) on, whatever came before it. A
+                            misordered symbol-0 element after a whole symbol 0 and before the solve
+                            point therefore means that symbol 0 was not taken whole, unless a whole
+                            symbol 0 follows it.
 2      ``LATE_START``       a solve starts at the slot's first symbol-13 element because the last
                             symbol-12 element never came
 3      ``OVERRUN``          a solve is abandoned because the next slot started, or because an element
@@ -456,20 +487,26 @@ Bit    Flag                 Set when
 4      ``PIVOT_FLOOR``      a basis pivot (0 to 2) is at or below the floor in a solve
 5      ``WEIGHT_CLAMP``     a weight is clamped to the largest mantissa at exponent 15 in a solve
 6      ``REPLICA_CODE``     a pilot element of symbols 0 to 12 uses the reserved replica code
-7      ``DESC_ERROR``       a descriptor word breaks a command rule
+7      ``DESC_ERROR``       a descriptor word is rejected or dropped, or cuts an open command, as
+                            given in Command rules
 8      ``MASK_NOT_LOADED``  a slot reaches its solve point and the loaded mark of its parity was clear
                             at its first element
-9      ``SOLVE_MISSED``     a slot that may be solved ends with no solve started
+9      ``SOLVE_MISSED``     a slot that may be solved ends with no solve started. For a slot that ends
+                            without a solve point, ``CONTROL.solve_enable`` as it stands when the slot
+                            ends decides.
 =====  ===================  ===========================================================================
 
 The solve point of a slot is the cycle after its last symbol-12 element has
-been through the accumulation, whatever its class. If that element never
-comes, the first symbol-13 element of the same slot is the solve point, and
-the solve is late. An element of the next slot is never a solve point. A slot
-may be solved when its symbol 0 was taken whole and in order, its parity was
-loaded at its first element, and ``CONTROL.solve_enable`` is 1 at the solve
-point. A slot gets at most one solve. A slot that ends without a solve point
-has always broken the element order, so ``ORDER_ERROR`` marks it.
+been through the accumulation, 12 cycles after the element is at the ``in_``
+ports, whatever its class. If that element never comes, the first symbol-13
+element of the same slot gives the solve point in the same way, and the
+solve is late. A slot toggle at the ports no later than 11 cycles after that
+element, in either case, ends the slot without a solve point. An element of
+the next slot is never a solve point. A slot may be solved when its symbol 0
+was taken whole and in order, its parity was loaded at its first element,
+and ``CONTROL.solve_enable`` is 1 at the solve point. A slot gets at most
+one solve. A slot that ends without a solve point has always broken the
+element order, so ``ORDER_ERROR`` marks it.
 
 Transfers between the domains
 -----------------------------
@@ -480,13 +517,19 @@ raised since the last transfer, the slot count and the solve cycles to the
 ring, and carries ``CONTROL``, ``LOAD_BASIS`` and ``LOAD_REPLICA`` to the
 core. A transfer that ends while a solve runs carries the status only, so a
 solve always uses the configuration that the core held at its start. When no
-solve runs, a register write reaches the core within 24 ``clk_ring`` cycles
-after the frame's idle cycle, and a flag reaches ``STATUS`` within 32
-``clk_ring`` cycles after its event. During a solve both wait until it ends.
-A reset of either domain abandons a transfer under way. A flag can then be
-reported twice. A flag that has not yet reached the ring is lost at a core
-reset, however long it has waited, for example behind a ring reset or a
-running solve.
+solve runs, a register write reaches the core at an edge within 24
+``clk_ring`` cycles after the frame's idle cycle. ``CONTROL.apply_enable``
+then acts on the elements taken at the ``in_`` ports from that edge on, and
+``CONTROL.solve_enable`` on the slot toggles taken from that edge on and on
+the solve points after it. A flag reaches ``STATUS`` within 32 ``clk_ring``
+cycles after the core cycle that raises it. That cycle is at most 12 cycles
+after its element is at the ``in_`` ports (the flags of a solve point
+included), the cycle in which its descriptor word is decoded (Command
+rules), or, for a flag raised while a solve runs, the cycle in which the
+solve ends. During a solve both wait until it ends. A reset of either domain
+abandons a transfer under way. A flag can then be reported twice. A flag
+that has not yet reached the ring is lost at a core reset, however long it
+has waited, for example behind a ring reset or a running solve.
 
 Requests that meet
 ==================
@@ -507,12 +550,16 @@ at the same edge                          and is rejected with ``DESC_ERROR``.
 solver weight write and apply read        The read goes first and the write waits. They never address
                                           one word, because the solve writes the bank not in use.
 accumulator write and solver read         They never meet. An element that would write the
-                                          accumulators abandons the solve first (``OVERRUN``). A late
-                                          start waits for the writes of earlier runs.
-solve end and slot toggle                 The switch is taken if the bank was marked ready before the
-                                          toggling element is at the ports, and ``OVERRUN`` is set if
-                                          the solve runs on after that cycle. A solve that ends in
-                                          that very cycle may have either outcome.
+                                          accumulators abandons the solve first (``OVERRUN``). A
+                                          solve, late or not, starts after the writes of all
+                                          earlier runs.
+solve end and slot toggle                 With the toggling element at the ports in cycle T and the
+                                          solve's last weight write, at which ``SOLVE_CYCLES`` ends,
+                                          in cycle W, the solve's bank is switched in if W is at most
+                                          T - 1 at one and two lanes, T - 2 at three lanes and T - 6
+                                          at four. Otherwise the solve is abandoned at the toggle
+                                          with ``OVERRUN``, its bank not ready and ``SOLVE_CYCLES``
+                                          unchanged.
 ring access during a core reset           Served by the ring. ``STATUS[31]`` reads 1. Writes wait in
                                           the ring registers for the first transfer after the reset.
 transfer and a ring write to the same     The transfer carries the old or the new value of the

@@ -156,11 +156,13 @@ weights, which are rounded on the finest grid of 2\ :sup:`-15`. The word
 layout is given with the apply arithmetic.
 
 Over the random well-conditioned PRBs of the model's tests (basis amplitude
-60 to 2,000, weights 0.01 to 3, a user of 3,000 on 24 pilot REs), the
+400 to 2,000, weights 0.01 to 3, a user of 3,000 on 24 pilot REs), the
 weights agree with a floating-point solve of the same loaded sums to four
 mantissa steps of the largest weight, with weights below 1/16 held to the
 grid at e = 0. This does not hold in general, as given under Accuracy limit
-at the end of the solve section.
+at the end of the solve section. At basis amplitudes below 400 the user's
+pilots weigh more in the sums, and the error can exceed four steps as in case A
+there.
 
 Schedule
 ~~~~~~~~

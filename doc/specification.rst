@@ -70,9 +70,10 @@ register, so they fall the moment the reset pin falls. The effect of each
 reset alone, as seen at the ports and registers, is given in the interface
 document. Inside the macro it follows from three rules:
 
-* The core reset clears the core's control state (loaded marks, slot in use,
-  ready marks, ``weights_on``, order tracking, the solve, the descriptor
-  decoder and the core end of the crossing). SRAM contents are never cleared.
+* The core reset clears the core's control state (loaded and lost marks,
+  slot in use, ready marks, ``weights_on``, order tracking, the solve, the
+  descriptor decoder and the core end of the crossing). SRAM contents are
+  never cleared.
 * The ring reset clears the ring node, its registers and the ring end of the
   crossing.
 * Each end of the crossing is also reset by the other domain's synchronized
@@ -171,9 +172,9 @@ owns the boundary. Ingress follows the element order, reads the mask word of
 the element's slot, symbol and PRB group and the replica word of its PRB pair
 whenever the address differs from the last one read, and delivers the class
 and the two replica codes with the element. The mask and replica macros are
-thus read at most once per run, so a descriptor write waits at most one
-cycle for them. When the slot's parity was not loaded at its first element,
-every class of the slot reads as gated.
+thus read at most once per run, so with an ordered element stream a
+descriptor write waits at most one cycle for them. When the slot's parity
+was not loaded at its first element, every class of the slot reads as gated.
 
 Accumulation multiplies each element into the eight reals of its chain's
 cross-correlations and the two Gram reals that its chain carries, rounds
@@ -411,30 +412,34 @@ The solve point of a slot is the cycle after its last symbol-12 element has
 passed the accumulation write stage, whatever its class, because a run closes
 at tone 11 even when gated. A slot is solved if its symbol 0 was taken whole
 and in order after the last core reset, its parity was loaded at its first
-element, and ``solve_enable`` is 1. A late start at the first symbol-13
-element waits for the writes of earlier runs. The solve reads the eight words
-of each PRB (two per accumulator macro, the four macros in parallel), adds the
-loads, factors the Gram, and lets the lanes run the eight back-substitutions
-while the factor unit takes the next PRB. It writes the 848 weight words into
-the bank not in use and marks it ready after the last one. The weight writes
-wait while the apply reads, which happens at most once in 12 cycles for an
-ordered stream. A misordered stream can delay the solve, as given in the
-interface document.
+element, and ``solve_enable`` is 1. If the last symbol-12 element never
+comes, the first symbol-13 element gives a late solve point in the same way.
+The solve reads the eight words of each PRB (two per accumulator macro, the
+four macros in parallel), adds the loads, factors the Gram, and lets the
+lanes run the eight back-substitutions while the factor unit takes the next
+PRB. It writes the 848 weight words into the bank not in use and marks it
+ready after the last one. The weight writes wait while the apply reads,
+which happens at most once in 12 cycles for an ordered stream. A misordered
+stream can delay the solve, as given in the interface document.
 
 The time per PRB is set by the slower of the factor unit and the lanes, as
 given in the schedule of the solve unit. The solve starts 12 cycles after the
-last symbol-12 element is at the ``in_*`` ports. This accumulation latency
-covers the s1 register, ingress (s2 to s5), the accumulation up to its write
-stage (s6 to s8) and the four event registers of ``pimc_accum`` (s9 to s12).
-The standby bank is marked ready one cycle after ``done``, and the first
-element of the next slot decides the bank switch in s1, one cycle after the
-ports. A next slot 30,000 cycles after the last symbol-12 element therefore
-gets the new weights when the solve, from the cycle of ``start`` to that of
-``done``, takes at most 30,000 - 12 = 29,988 cycles. ``SOLVE_CYCLES`` ends
-at the last weight write, two cycles before ``done``, so it reads the
-solve's own length plus 10 and may be at most 29,998.
+element of its solve point is at the ``in_*`` ports, late or not, and nothing
+delays it further. This accumulation latency covers the s1 register, ingress
+(s2 to s5), the accumulation up to its write stage (s6 to s8) and the four
+event registers of ``pimc_accum`` (s9 to s12). The first element of the next
+slot decides the bank switch in s1, one cycle after the ports, and the
+standby bank is switched in if ``done`` comes no later than that cycle. A
+next slot 30,000 cycles after the last symbol-12 element therefore gets the
+new weights when the solve, from the cycle of ``start`` to that of ``done``,
+takes at most 30,001 - 12 = 29,989 cycles. ``done`` comes k cycles after the
+last weight write, with k = 2 at one and two lanes, 3 at three and 7 at four,
+because the conversion also issues the lane slots that hold no chain.
+``SOLVE_CYCLES`` ends at the last weight write, so it reads the solve's own
+length plus 12 - k, and that next slot gets the new weights when it reads at
+most 30,001 - k (29,999, 29,998 and 29,994).
 
-The solve unit testbench checks every lane count against 29,988 cycles. Its
+The solve unit testbench checks every lane count against 29,989 cycles. Its
 solve lengths with the weight port granted three cycles in four are given
 below with their margin.
 
@@ -659,13 +664,15 @@ workload              Two full slots and symbol 0 of a third at one element per 
 reset_core            Core reset asserted between edges in symbol 0 while a replica word and
                       an element are both transferred. Checks ``desc_ready`` and
                       ``out_valid`` low at once, ``desc_ready`` high again by the fourth edge,
-                      payload words dropped without a flag until a header, ``STATUS[31]``
+                      payload words dropped with ``DESC_ERROR`` until a header, ``STATUS[31]``
                       and ring service during the reset, and the ring's loads kept. The slot
                       of the reset, neither loaded nor whole, raises ``SYM0_MISSING`` and
                       ``MASK_NOT_LOADED`` at its solve point (its first symbol-13 element)
-                      and not before. The next slot is solved with the ring's large load
-                      (``LOAD_BASIS`` 0x7FFFFF). A second reset checks an element and a
-                      header in the first cycles after it.
+                      and not before. The dropped words mark both parities lost, so the
+                      ``COMMIT`` that follows is refused, and the next slot, loaded again in
+                      full, is solved with the ring's large load (``LOAD_BASIS`` 0x7FFFFF). A
+                      second reset checks an element and a header in the first cycles after
+                      it.
 reset_ring            Two ring resets while the core streams a short slot, one within a run
                       of bytes and one followed by a frame at the first working edge. Checks
                       ``ring_out_valid`` low at once, bytes dropped until an idle cycle, the
@@ -677,12 +684,16 @@ reset_ring            Two ring resets while the core streams a short slot, one w
                       transfer after it ends during the solve; the apply must stay off until
                       the solve ends and come on after it. A fourth ring reset holds a
                       ``DESC_ERROR`` in the core, and a core reset asserted just before the
-                      ring's first working edge must lose it.
+                      ring's first working edge must lose it. Then ``SLOT_COUNT`` at 255 is
+                      read in frames back to back while one more slot toggle brings 256,
+                      with the frames and the toggle stepped against each other over 28
+                      attempts. Every read must return 255 or 256, and each attempt both.
 descriptors           Every case of the command rules, back-pressure against element reads,
                       address wrap, a header at the same edge as the slot toggle, a lone
                       replica half on pilot PRBs, and a command left open across the toggle
-                      to its slot. The weights of the slot loaded meanwhile show that no
-                      broken command wrote. The uncommitted slot that follows raises no
+                      to its slot. The cut command marks its parity lost, so its ``COMMIT``
+                      is refused and a second one loads the slot. The weights of the slot
+                      loaded meanwhile show that no broken command wrote. The uncommitted slot that follows raises no
                       ``MASK_NOT_LOADED`` before its solve point.
 gated_symbol0         PRBs gated in symbol 0 with pilots in symbol 2, after a slot of another
                       allocation cut short after symbol 0 (``SOLVE_MISSED``). The weights
@@ -724,6 +735,21 @@ reset_in_symbol0      Core reset released in a pause of symbol 0, with the table
                       solve point and is not solved either. A third slot of symbol 0 and one
                       symbol-13 element is solved late, and its ``SOLVE_CYCLES`` must read
                       65,535, because no symbol-12 element came after the core reset.
+solve_end             Symbol 13 with the chain changing at every element delays the solve so
+                      that its last weight write is 29,999 cycles after the last symbol-12
+                      element (``SOLVE_CYCLES`` exactly 29,999) and the next slot starts at
+                      30,000, which must use the new weights with no ``OVERRUN``. One more
+                      element in the next slot puts its last write at 30,000, so that solve is
+                      abandoned (``OVERRUN``, ``SOLVE_CYCLES`` unchanged, weights kept). Then a
+                      misordered symbol-12 element 7,716 cycles into a solve, whose
+                      ``SOLVE_CYCLES`` must read 24,409 as without it.
+reset_in_mask         A load of parity 1 cut after its ``MASK`` header and 40 mask words by a
+                      core reset of 40 ns, the source going on with the rest of the stream
+                      and its ``COMMIT``, then a ``MASK`` command cut by a header in the same
+                      way. Each time ``DESC_ERROR`` is set, the slot of parity 1 raises
+                      ``MASK_NOT_LOADED`` at its solve point and is not solved, and the next
+                      slot's outputs equal its inputs. A whole load of parity 1 afterwards is
+                      taken and solved.
 ====================  ==========================================================================
 
 The other checks are given below.

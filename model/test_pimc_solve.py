@@ -171,10 +171,10 @@ def test_word_layout():
 # ------------------------------------------------------------
 # Against a floating-point solve
 # ------------------------------------------------------------
-@pytest.mark.parametrize("seed", range(12))
+@pytest.mark.parametrize("seed", range(64))
 def test_random_well_conditioned(seed):
     rng = np.random.default_rng(seed)
-    x, y, _ = scene(rng, amplitude=rng.uniform(60, 2000),
+    x, y, _ = scene(rng, amplitude=rng.uniform(400, 2000),
                     weight_scale=10 ** rng.uniform(-2, 0.5))
     gram, xcorr = accumulate(x, y)
     words, floor_hit, clamp = ps.solve_prb(gram, xcorr, 256, 4)

@@ -210,8 +210,10 @@ Closed in run r13 (`runs/r13_outline_run.rst`):
   the real start had been 51.8%.
 
 Closed in run r12 and kept since: the apply s3 stage by the partial
-product selection in s3; transitions at SS by a 20% transition and load
-margin in every `repair_design`; the stage report's judgement of a stage
+product selection in s3; transitions at SS by a transition and load
+margin of 20% in the base flow's `repair_design` after placement and after
+global routing, and of 10% in the timing ECO's on the extracted
+parasitics; the stage report's judgement of a stage
 whose worst path starts at an SRAM read. Closed in run r11 and kept: routed
 setup and hold with repair margins; the SRAM clock gates (`ICGx4`); the
 datapath fanout by cloning; the static IR drop with 16 um bump pads and the
