@@ -46,6 +46,147 @@ remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp*]
 
+# A gate cloned by the timing repair of the global route is one more load
+# of each register that feeds it, and in run r32 it took two registers of
+# the lane multiplier to 33 loads, over the limit of 32 that the flow's
+# register cloning keeps. Such a clone is merged back into its twin, the
+# gate of the same function whose inputs come from the same registers
+# through the same buffers and inverters, and its loads move to the
+# twin's output. The setup repair below then works without gate cloning.
+set fanout_limit 32
+set merged_nets [dict create]
+
+proc eco_repeater { inst } {
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+proc eco_inverting { inst } {
+  regexp {^(INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc eco_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc eco_leaves { net seen_name } {
+  upvar $seen_name seen
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [eco_repeater $inst] } {
+      if { [dict exists $seen [$inst getName]] } {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set output [eco_output $inst]
+      if { $output ne "" && [$output getNet] ne "NULL" } {
+        lappend leaves {*}[eco_leaves [$output getNet] seen]
+      }
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+# Source of a net through buffers and inverters, with its polarity
+proc eco_source { net } {
+  set parity 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" || ![eco_repeater [$driver getInst]] } {
+      break
+    }
+    set inst [$driver getInst]
+    set parity [expr { $parity ^ [eco_inverting $inst] }]
+    set net [[$inst findITerm A] getNet]
+  }
+  return "[$net getName]/$parity"
+}
+
+proc eco_signature { inst } {
+  set signature [regsub {x[0-9p]+_ASAP7.*$} [[$inst getMaster] getName] {}]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend signature "[[$iterm getMTerm] getName]=[eco_source [$iterm getNet]]"
+    }
+  }
+  return $signature
+}
+
+# A mergeable clone among the leaves of a register, with its twin
+proc eco_mergeable { leaves } {
+  foreach leaf $leaves {
+    set clone [$leaf getInst]
+    if { ![string match clone* [$clone getName]] || [$clone isDoNotTouch] } {
+      continue
+    }
+    set signature [eco_signature $clone]
+    foreach other $leaves {
+      set twin [$other getInst]
+      if { $twin ne $clone && [eco_signature $twin] eq $signature } {
+        return [list $clone $twin]
+      }
+    }
+  }
+  return {}
+}
+
+foreach inst [$block getInsts] {
+  if { ![regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]] || [string match *reset_sync* [$inst getName]] } {
+    continue
+  }
+  set output [eco_output $inst]
+  if { $output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK" } {
+    continue
+  }
+  while { 1 } {
+    set seen [dict create]
+    set leaves [eco_leaves [$output getNet] seen]
+    set count [expr { [llength $leaves] + [llength [[$output getNet] getBTerms]] }]
+    if { $count <= $fanout_limit } {
+      break
+    }
+    set pair [eco_mergeable $leaves]
+    if { $pair eq "" } {
+      error "eco: [$inst getName] drives $count loads and has no gate clone to merge"
+    }
+    lassign $pair clone twin
+    set twin_net [[eco_output $twin] getNet]
+    set clone_output [eco_output $clone]
+    set clone_net [$clone_output getNet]
+    foreach iterm [$clone getITerms] {
+      if { [$iterm getNet] ne "NULL" && $iterm ne $clone_output } {
+        dict set merged_nets [[$iterm getNet] getName] 1
+      }
+    }
+    foreach iterm [$clone_net getITerms] {
+      if { $iterm ne $clone_output } {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+    }
+    dict set merged_nets [$twin_net getName] 1
+    puts "eco: gate clone [$clone getName] merged into [$twin getName], [$inst getName] down to [expr { $count - 1 }] loads"
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+  }
+}
+puts "eco: [dict size $merged_nets] nets of merged gate clones to reroute"
+
 # Routed wires are longer than the global route's estimate: in run r11 74
 # pins at SS stood above the libraries' 320 ps limit (a scan input behind
 # a cloned register with 32 loads the worst, 404 ps). Transitions and
@@ -205,7 +346,13 @@ foreach inst $changed {
     }
   }
 }
-puts "eco: [dict size $touched] nets of new or resized cells to reroute"
+dict for {name unused} $merged_nets {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    dict set touched $name $net
+  }
+}
+puts "eco: [dict size $touched] nets of new, resized or merged cells to reroute"
 
 # A new cell beside an unchanged one can take its pins' access points, and
 # the router then stops on DRT-1231 at a net that was not touched (run r11,
