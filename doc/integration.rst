@@ -14,7 +14,7 @@ registers are specified in the interface document.
 Outline and pins
 ================
 
-The macro is 207.252 um wide and 270.000 um tall. Its core is inset by
+The macro is 207.360 um wide and 270.000 um tall. Its core is inset by
 2.16 um on every side. All signal pins are on M4 (west and east edges) or
 M5 (north and south edges), placed by edge as follows. Each group lies
 within the region given, measured along its edge from the macro's
@@ -25,9 +25,9 @@ Ports                                       Edge   Pins   Layer  Region (um)
 ==========================================  =====  =====  =====  =================
 ``in_*``                                    west   124    M4     y 7.47 to 92.49
 ``out_*``                                   east   52     M4     y 7.47 to 161.57
-``desc_*``                                  north  66     M5     x 107.68 to 156.39
-``ring_*``, ``clk_ring``, ``rst_ring_n``    north  20     M5     x 160.45 to 201.03
-``clk``, ``rst_n``, ``test_mode``,          south  20     M5     x 10.28 to 103.63
+``desc_*``                                  north  66     M5     x 107.74 to 156.47
+``ring_*``, ``clk_ring``, ``rst_ring_n``    north  20     M5     x 160.53 to 201.14
+``clk``, ``rst_n``, ``test_mode``,          south  20     M5     x 10.28 to 103.68
 ``scan_*``
 ==========================================  =====  =====  =====  =================
 
@@ -50,7 +50,7 @@ Channel  x from (um)   x to (um)     Width (um)   Over
 =======  ============  ============  ===========  =========================================
 1        7.472         30.064        22.592       ``u_acc_ram0`` and ``u_acc_ram1``
 2        81.136        103.728       22.592       ``u_acc_ram2`` and ``u_acc_ram3``
-3        167.664       190.256       22.592       ``u_wgt_ram1``
+3        167.728       190.320       22.592       ``u_wgt_ram1``
 =======  ============  ============  ===========  =========================================
 
 Each channel holds whole M7 tracks (64 nm pitch, offset 16 nm), so a top
@@ -91,30 +91,35 @@ For the analysis the SRAMs draw the power that the specification states
 the logic's power from the workload run.
 
 The drops below were computed by ``scripts/ir_map.tcl`` with OpenROAD's
-analyze_power_grid on the routed design of run r30, at the typical corner,
-with every net toggling once in ten cycles (60.9 mW of cells and SRAMs) and
+analyze_power_grid on the routed design of run r33, at the typical corner,
+with every net toggling once in ten cycles (61.3 mW of cells and SRAMs) and
 the SRAM power above. They rest on typical SRAM models, so they are
 estimates. The sign-off's figure, with the workload's activity, replaces
 them.
 
+The worst points of the two rails are given below.
+
 ====  ===========  ========  =================================================
 Rail  Drop (mV)    Drop (%)  Worst point
 ====  ===========  ========  =================================================
-VDD   9.0          1.29      filler cell at (71.8, 187.7) um
-VSS   10.4         1.49      ``delaybuf_28_clk`` at (109.1, 96.1) um, in the
-                             gap between ``u_acc_ram3`` and ``u_wgt_ram0``
+VDD   9.4          1.34      ``clkbuf_4_6_0_clk_regs`` at (109.1, 72.1) um,
+                             beside the west edge of ``u_wgt_ram0``
+VSS   9.6          1.37      ``clkbuf_5_13__f_clk_regs`` at (109.1, 73.4) um,
+                             beside the west edge of ``u_wgt_ram0``
 ====  ===========  ========  =================================================
 
-The sign-off's analysis of the routed design of run r30, with the workload's
-activity at the same feed points, read 1.94% on VDD (13.6 mV) and 1.95% on
-VSS (13.6 mV), both at ``delaybuf_28_clk`` (run r19: 1.93% and 1.95%). That is the macro's own share of the supply budget. The
-requirement's 3% per rail covers the drops of all levels together, since
-they add, so the SoC's grid and bumps down to the macro's M9 straps may drop
-at most the remaining 1.0% of either rail at this macro. In run r13 the
-sign-off read 2.43% on VSS, at a cluster of ``clk`` tree buffers in the
-7 um gap between ``u_acc_ram3`` and ``u_wgt_ram0``. The worst VSS point of
-r18, r19 and r30 lies in the same gap, at a lower drop, and the cause of the
-fall was not traced.
+The sign-off's analysis of the routed design of run r33, with the
+workload's activity at the same feed points, read 1.60% on VDD (11.2 mV)
+and 1.73% on VSS (12.1 mV), both at ``clk`` tree buffers beside the west
+edge of ``u_wgt_ram0``, as in run r32 and against 1.94% and 1.95% in run
+r30. That is the macro's own share of the supply budget. The requirement's
+3% per rail covers the drops of all levels together, since they add, so the
+SoC's grid and bumps down to the macro's M9 straps may drop at most the
+remaining 1.3% of VDD and 1.2% of VSS at this macro. In run r13 the
+sign-off read 2.43% on VSS, at a cluster of ``clk`` tree buffers in the gap
+between ``u_acc_ram3`` and ``u_wgt_ram0``. From r18 on the worst points lie
+in or near that gap at lower drops, and the cause of the fall was not
+traced.
 
 The drop maps show the drop at the M2 rails, with the M7 channels shaded
 over the SRAMs.
@@ -233,27 +238,26 @@ Scan and test mode
 The macro is full scan with eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 run on ``clk`` and chain 7 on ``clk_ring``
 through the register ring, so no chain crosses between the clocks. Their
-lengths as built in runs r13, r18 (variant ``base``), r19 and r30 (variant
-``eco``), which are equal, are given below.
+lengths as built in run r33 (variant ``eco``) are given below.
 
 =====  ============  =======
 Chain  Clock         Flops
 =====  ============  =======
 0      ``clk``       1,203
-1      ``clk``       1,265
-2      ``clk``       1,294
-3      ``clk``       1,303
-4      ``clk``       1,287
-5      ``clk``       1,431
-6      ``clk``       1,213
-7      ``clk_ring``  193
+1      ``clk``       1,287
+2      ``clk``       1,315
+3      ``clk``       1,299
+4      ``clk``       1,254
+5      ``clk``       1,414
+6      ``clk``       1,234
+7      ``clk_ring``  211
 =====  ============  =======
 
-The core chains are stitched at 1,176 or 1,177 flops each, and every register cloned
-for fanout after placement enters the chain right after its original, which
-makes them uneven. The SRAMs and the four flops of the two reset
-synchronizers are in no chain. Each scan flop passes the chain on from its
-inverting output, so the shifted data is inverted at every flop.
+The core chains are stitched at 1,177 or 1,178 flops each, and every
+register cloned for fanout after placement enters the chain right after its
+original, which makes them uneven. The SRAMs and the four flops of the two
+reset synchronizers are in no chain. Each scan flop passes the chain on
+from its inverting output, so the shifted data is inverted at every flop.
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 10 ns (100 MHz). ``scan_en`` selects the scan input of every flop and opens
@@ -263,13 +267,13 @@ edge. ``test_mode`` makes the reset synchronizers transparent, so that
 the functional timing with ``scan_en`` at 0. In functional mode both pins
 must be held at 0.
 
-In functional mode each ``scan_out`` is held at 0, as the RTL ties it: the
-timing ECO (``flow/eco.tcl``) puts an AND with ``test_mode`` between each
-chain's last flop and the buffer at its pin (run r30). Before it, each
+In functional mode each ``scan_out`` is held at 0, as the RTL ties it. The
+timing ECO (``flow/eco.tcl``) has put an AND with ``test_mode`` between each
+chain's last flop and the buffer at its pin since run r30. Before it, each
 ``scan_out`` followed the last flop of its chain in functional mode, and
 chains 0 to 3 end in accumulation sum flops without reset, so in a
 four-state simulation of r19's final netlist ``scan_out[3:0]`` stayed
-unknown after reset (run r27). On r30's final netlist the four-state run
+unknown after reset (run r27). On r33's final netlist the four-state run
 finds every control output and ``scan_out`` known after reset, and the
 lockstep run finds ``scan_out`` at 0 in every cycle, as in the RTL.
 
@@ -292,9 +296,10 @@ edge and the outputs on the east edge. Their origins lie on the M7 track
 pitch in x (a multiple of 0.064 um), so that the channel tracks of the macro
 are the top's own, and on a multiple of 8.64 um in y, which holds the row
 height and the horizontal track pitches. A mirrored instance would need an
-origin off the M7 pitch, because the width of the macro is not a whole
-number of M7 pitches. Placed one above the other at the same x, the two
-instances have their channels in line, so one fronthaul bus can cross both.
+origin 32 nm off the M7 pitch, because mirroring puts the macro's M7 tracks
+48 nm instead of 16 nm from a multiple of the pitch. Placed one above the
+other at the same x, the two instances have their channels in line, so one
+fronthaul bus can cross both.
 
 Each instance is one node of the register ring and delays the byte stream
 by one ``clk_ring`` cycle. Both answer ``ID`` with 0x50494D43, so the
@@ -332,24 +337,24 @@ without derates, is given below. The views state it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
 ``clk_ring``, which equal the least and the largest figure of the table.
 
-The figures are from the routed design of run r30 (variant ``eco``), with
+The figures are from the routed design of run r33 (variant ``eco``), with
 its extracted parasitics, as ``make view-compare`` gave them. They rest on
 the typical-only SRAM clock pins, so they are estimates.
 
 ============  ======  ======  =========  ==========  =========
 Clock         Corner  Sinks   Min (ps)   Mean (ps)   Max (ps)
 ============  ======  ======  =========  ==========  =========
-``clk``       SS      9,006   334.3      375.2       436.7
-``clk``       FF      9,006   222.8      253.7       290.6
-``clk_ring``  SS      195     139.2      151.4       171.6
-``clk_ring``  FF      195     84.6       96.1        103.3
+``clk``       SS      9,016   324.6      378.2       409.8
+``clk``       FF      9,016   224.5      255.8       281.9
+``clk_ring``  SS      213     148.4      162.0       174.4
+``clk_ring``  FF      213     91.4       101.8       108.7
 ============  ======  ======  =========  ==========  =========
 
 The top level must reach each clock pin the mean insertion delay ahead of
 its own registers of that clock, so that the macro's registers are clocked
 together with the top's, as the port budgets assume. A clock tree tool that
 balances to the ``max_clock_tree_path`` arc clocks the macro's mean register
-early by the difference of max and mean (61.5 ps for ``clk`` at SS), which
+early by the difference of max and mean (31.6 ps for ``clk`` at SS), which
 the top must then allow for at the ports.
 
 Accuracy of the views
@@ -367,43 +372,43 @@ percent of the core period.
 The differences of the views from the macro for the worst port of each
 group are given below, with the derates applied on both sides. A negative
 figure for an output means that the view states a shorter delay than the
-macro. The figures are from the routed design of run r30 with its
-parasitics and its views (commit ee222f2); run r19's differed in the
-sign of two zero figures only.
+macro. The figures are from the routed design of run r33 with its
+parasitics and its views (commit f939bcf). Those of run r30 differed from
+these by at most 0.2 ps in any row.
 
 ==========  ======================  =========  =========
 Ports       Figure                  SS (ps)    FF (ps)
 ==========  ======================  =========  =========
-``in_*``    input setup             -0.0       +0.0
+``in_*``    input setup             +0.0       +0.0
 ``in_*``    input hold              +0.0       +0.0
 ``out_*``   clock to output, late   -0.2       -0.2
-``out_*``   clock to output, early  -0.4       -0.4
-``desc_*``  input setup             -0.0       -0.0
-``desc_*``  input hold              +0.0       +0.0
-``desc_*``  clock to output, late   -0.4       -0.5
+``out_*``   clock to output, early  -0.5       -0.6
+``desc_*``  input setup             +0.0       -0.0
+``desc_*``  input hold              -0.0       +0.0
+``desc_*``  clock to output, late   -0.5       -0.4
 ``desc_*``  clock to output, early  -0.4       -0.4
-``ring_*``  input setup             -0.0       +0.0
-``ring_*``  input hold              +0.0       +0.0
+``ring_*``  input setup             +0.0       +0.0
+``ring_*``  input hold              -0.0       -0.0
 ``ring_*``  clock to output, late   -0.5       -0.5
-``ring_*``  clock to output, early  -0.7       -0.7
+``ring_*``  clock to output, early  -0.7       -0.6
 ==========  ======================  =========  =========
 
-Every port lies within the 5 ps, so the comparison passes; the largest
-difference of one port is -1.0 ps (``ring_out_data[2]``, late at SS) and
--0.8 ps at FF. The writer lumps each output's port net into the pin's
-capacitance, so the view's table over the load leaves out the net's
-resistance between the last buffer and the top's load. In run r18 the
+Every port lies within the 5 ps, so the comparison passes. The largest
+difference of one port is -1.2 ps (``out_prb[3]``, late) at SS and -1.2 ps
+(``out_valid``, late) at FF. The writer lumps each output's port net into
+the pin's capacitance, so the view's table over the load leaves out the
+net's resistance between the last buffer and the top's load. In run r18 the
 buffer of ``out_tone[3]`` stood 121 um from its pin, on a net of 18.4 fF,
 and the view's delay was 6.3 ps short. The timing ECO of run r19 put a
 buffer at the pin of every output whose driver stood more than 20 um away,
 so that each port net is short.
 
-Inside the macro the hold slack at FF is +14.8 ps (run r30, into
-``u_ring_port.xfer_flags[1]``; run r19 likewise +14.8 ps, into
-``u_accum.s9_run_sum``). Flat timing of a top with a block on this library
-has read hold inside the block 4 to 6 ps worse than the block alone, which
-this margin covers; the top's sign-off should still time the macro flat
-with its SPEF.
+Inside the macro the hold slack at FF is +5.4 ps (run r33, from
+``u_accum.s12_total[2][1]`` to the scan input of
+``u_accum.s11_word[2][0]``), against +14.8 ps in run r30. Flat timing of a
+top with a block on this library has read hold inside the block 4 to 6 ps
+worse than the block alone, which this margin does not cover in full, so
+the top's sign-off must time the macro flat with its SPEF.
 
 The views were written without the constraints' output load, since their
 output arcs are tables over the load that the top applies.
@@ -413,10 +418,12 @@ Views
 
 The views are made by ``make views`` and are written to the variant's
 ``views`` folder in the build. The views in the repository's ``views``
-folder were made from the routed database of run r30 (variant ``eco``: RTL
-of commit 5d80254, flow of commit f18d484, timing ECO of commit 505b8eb)
-with ``flow/views.tcl`` (commit ee222f2), and the sign-off's rebuilt check found them equal
-to the views that its build holds. ``make view-compare`` passes on them.
+folder were made from the routed database of run r33 (variant ``eco``: RTL
+of commit bfeb7d5 and flow of commit f18d484, built from an empty build
+folder in run r32, then the timing ECO of commit 2fb2a9b) with
+``flow/views.tcl``, and committed at f939bcf. The sign-off's rebuilt
+check found them equal to the views that its build holds, and ``make
+view-compare`` passes on them.
 The macro is not signed off, so they are not a release.
 
 ================  ======================  ==================================================
@@ -440,4 +447,4 @@ by 10%. No port path passes through an SRAM, because every input is
 registered at the pins and every output comes from a register.
 
 The Liberty views list ``VDD`` and ``VSS`` as input pins without timing.
-Their cell area is the macro's outline, 55,958 um2.
+Their cell area is the macro's outline, 55,987 um2.

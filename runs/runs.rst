@@ -41,9 +41,11 @@ r28    scan_out gate at the pin (trial)            sign-off        +36.7     0  
 r29    scan_out gate before pin buffer (trial)     sign-off        +36.7     0         +14.8               0      11,581.6
 r30    scan_out gate and clock reroute in ECO      sign-off        +36.7     0         +14.8               0      11,581.6
 r31    closing run of r30 from an empty folder     sign-off        +36.7     0         +14.8     0         0      11,581.6
+r32    repaired RTL, clean build (base and ECO)    sign-off        +34.4     0         +5.4      0         0      11,669.2
+r33    ECO merging gate clones (r32's base)        sign-off        +34.9     0         +5.4                0      11,669.0
 =====  ==========================================  ==============  ========  ========  ========  ========  =====  ==============
 
-The records are ``r01_trial_synthesis.rst`` to ``r31_closing_run_empty_build.rst`` (``r28_scan_out_gate.rst``
+The records are ``r01_trial_synthesis.rst`` to ``r33_eco_gate_clones.rst`` (``r28_scan_out_gate.rst``
 holds r28 and r29) in this folder. r16's
 slack is the repair's after the tree step, and r17's after global routing, against the repair's margins (45 ps setup, 25 ps hold), with
 estimated parasitics. r01's area is the synthesized logic area (chip area 31,012 um2 less
@@ -83,4 +85,8 @@ route; its database is r29's to the byte, its figures are its own
 sign-off's, which ``runs/signoff.csv`` holds, and its incremental global
 route reports no overflow. r31 rebuilt r30 from an empty folder; its
 database is r30's to the byte and its figures are its own sign-off's,
-equal to r30's.
+equal to r30's. r32 laid out the repaired RTL of bfeb7d5 from an empty
+folder with the flow and ECO of 505b8eb; its figures are its own
+sign-off's, and its global route reports no overflow. r33 is the ECO of
+2fb2a9b on r32's base database; its figures are its own sign-off's,
+which ``runs/signoff.csv`` holds.
