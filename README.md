@@ -13,96 +13,90 @@ status are reached over a byte-serial register ring on its own 125 MHz clock.
 
 ![Routed design, signal and clock wiring without the supply grid](doc/images/pimc_routed.png)
 
-The picture shows the routed layout of run r30 (variant `eco`, `make
+The picture shows the routed layout of run r33 (variant `eco`, `make
 picture-routed VARIANT=eco`), with the supply nets hidden. The three dark vertical strips
 are the M7 channels reserved for the SoC, over the accumulator pairs at the
 left and over the east weight bank. The four accumulator SRAMs stand in two
 stacked pairs at the top left, the two weight banks rise from the south
 edge, and the replica and mask SRAMs sit by the descriptor pins on the north
-edge. The placement density is in `doc/images/pimc_placed.png` (`make
-picture`) and the static drop of each rail in `doc/images/ir_vdd.png` and
-`doc/images/ir_vss.png`.
+edge. The placement density of run r32's base is in
+`doc/images/pimc_placed.png` (`make picture`) and the static drop of each
+rail of r33 in `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`
+(`scripts/ir_map.tcl`, typical corner).
 
 ## Targets and results
 
-The RTL is frozen at commit 5d80254 (see Status). Unless a row says
-otherwise, the figures come from run r30, variant `eco`: run r18's
-database (variant `base`, synthesis to GDS and views from an empty build
-folder by `make views`, started at commit f18d484,
-`runs/r18_tree_in_flow.rst`) after the timing ECO of commit 505b8eb
-(`make eco-views VARIANT=eco ECO_FROM=base`), whose views are committed
-at ee222f2, then `RECORD=1 make signoff` on the same build at commit
-ee222f2 (`runs/r30_scan_out_gate_eco.rst`). The base database is that
-of run r25, which rebuilt it from an empty build folder on this machine
-to the byte of r18's and r24's (`runs/r25_closing_run_new_machine.rst`);
-r30's ECO database equals that of trial run r29 to the byte. The whole
-closing run, `RECORD=1 make signoff` from an empty build folder, was
-repeated at commit e296536 (run r31, `runs/r31_closing_run_empty_build.rst`,
-2 h 37 min): it rebuilt r30's database and views to the byte, gave the
-same verdict, left `runs/signoff.csv` unchanged, and passed all 15 own
-checks. r30's
-verdict is SIGNOFF OPEN, 28 checks passed, open `rtl` (a tool limit,
-listed in `signoff/pending`), with all 15 own checks passing, and
-`runs/signoff.csv` holds its figures. Run r19, the release candidate
-before r30, had the same verdict and 14 of 15 own checks. Records are in
-`runs/`. The SRAMs have typical-only timing views, so every timing
-figure is an estimate.
+The RTL is frozen at commit bfeb7d5 (see Status). Unless a row says
+otherwise, the figures come from run r33, variant `eco`: run r32's base
+database (synthesis to GDS from an empty build folder with the RTL of
+bfeb7d5 and the flow of f18d484, `runs/r32_rtl_repairs.rst`) after the
+timing ECO of commit 2fb2a9b (`make eco-views VARIANT=eco ECO_FROM=base`),
+whose views are committed at f939bcf, then `RECORD=1 make signoff` on
+the same build at commit f939bcf (`runs/r33_eco_gate_clones.rst`).
+r33's verdict is SIGNOFF OPEN with 28 checks passed and all 15 own
+checks passing, and `runs/signoff.csv` holds its figures.
+Run r32, the first layout of the repaired RTL with the ECO of 505b8eb, had
+the same verdict and failed the own fanout check, which r33's ECO mends.
+Run r30, the release candidate of the RTL before the repairs, is described
+in `runs/r30_scan_out_gate_eco.rst`. Records are in `runs/`. The SRAMs
+have typical-only timing views, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +36.7 ps, both modes, extracted (`u_repl_ram` read `rd_out[39]` to `u_ingress.s5_replica_q[1]`) | r30 |
-| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +14.8 ps (`u_slot_ctrl.sym0_done` to `u_ring_port.xfer_flags[1]`) | r30 |
+| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +34.9 ps, both modes, extracted (`_124461__clone7` to `u_cmac.s1_a_im[8]` clone 1, a lane multiplier operand) | r33 |
+| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +5.4 ps (`u_accum.s12_total[2][1]` to the scan input of `u_accum.s11_word[2][0]`) | r33 |
 | Throughput | one element per cycle | 1.0 elements per cycle | bench `workload` |
 | Apply latency | constant, at most 8 cycles | 6 cycles | bench `workload` |
-| Solve time | at most 30,000 cycles after the last symbol-12 element | 24,423 cycles in the bench; 24,576, 16,327, 16,328 and 16,332 at 1 to 4 lanes in the solve unit bench, against 29,988 | bench `workload`, `tests/solve/run.sh` |
-| Size | about 50,000 cells, limit 100,000 | 70,695 synthesized, 81,397 routed (without fill and taps), `SOLVE_LANES` 1 | r30 |
-| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.3 x 270.0 um die (55,958 um2), 52.61% of the starting netlist | r30 |
-| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r30 |
-| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,171 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r30 |
-| SLVT share | at most 35% of cells | 14.15% (11,516 of 81,397) | r30 |
-| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 684.0 ps (s5), multiply-accumulate 767.8 ps (s4), conversion 767.6 ps (s1), reciprocal 501.7 ps (divisor), routed at SS | r30 |
-| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location | r30 |
-| Clock tree | built; port registers near the mean arrival | `clk` skew 93.9 ps at SS and 52.3 ps at FF, routed (`clocks` step of the sign-off script); the sign-off's port budget and skew checks pass | r30 |
-| Clock slew | at most 0.32 ns | every clock pin within 0.32 ns at SS; the sign-off's clock check passes | r30 |
-| Slew, every net | at most 0.32 ns | 0 pins over at every corner, worst 0.273 ns at SS | r30 |
-| Static IR drop | at most 3% per rail | VDD 1.94% (13.6 mV), VSS 1.95% (13.6 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r30 |
-| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r30 |
-| Scan | full scan, separate chains per clock | 7 chains of 1,203 to 1,431 flops on `clk`, 1 of 193 on `clk_ring`; shift passes on the final netlist; `scan_out` held at 0 outside test mode | r30 |
-| Mutants | 26 of 30, 14 of 20 in control | one survivor in each set (29 of 30, 19 of 20), the same two as in r13, which change no output (test plan) | r30 |
-| Coverage | 90% of lines and branches | the sign-off's coverage group passes, lines 99.7% and branches 98.7% | r30 |
-| Gate-level bench | every run on the synthesized and final netlists | passes | r30 |
-| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit; r20 found that it fails once a clone feeds the next state of a cloned register, r23 that listing the unmatched registers as retimed does not help); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2, every output compared | r30, r20, r23 |
-| Power | for the IR analysis | 52.7 mW | r30 |
+| Solve time | at most 30,000 cycles after the last symbol-12 element | 24,423 cycles in the bench; 24,576, 16,327, 16,328 and 16,332 at 1 to 4 lanes in the solve unit bench, against 29,989 from start to done | bench `workload`, `tests/solve/run.sh` |
+| Size | about 50,000 cells, limit 100,000 | 71,009 synthesized, 82,134 routed (without fill and taps), `SOLVE_LANES` 1 | r33 |
+| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.4 x 270.0 um die (55,987 um2), 52.63% of the starting netlist | r32 |
+| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r33 |
+| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,173 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r33 |
+| SLVT share | at most 35% of cells | 12.55% (10,306 of 82,134) | r33 |
+| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 679.3 ps (s2), multiply-accumulate 737.9 ps (s3), conversion 765.1 ps (s2), reciprocal 480.4 ps (divisor), routed at SS | r33 |
+| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location and gate clones of the global route merged back in the ECO | r33 |
+| Clock tree | built; port registers near the mean arrival | `clk` skew 68.7 ps at SS and 43.0 ps at FF, routed (`clocks` step of the sign-off script); the sign-off's port budget and skew checks pass | r33 |
+| Clock slew | at most 0.32 ns | every clock pin within 0.32 ns at SS; the sign-off's clock check passes | r33 |
+| Slew, every net | at most 0.32 ns | 0 pins over at every corner, worst 0.282 ns at SS | r33 |
+| Static IR drop | at most 3% per rail | VDD 1.60% (11.2 mV), VSS 1.73% (12.1 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r33 |
+| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r33 |
+| Scan | full scan, separate chains per clock | 7 chains of 1,203 to 1,414 flops on `clk`, 1 of 211 on `clk_ring`; shift passes on the final netlist; `scan_out` held at 0 outside test mode | r33 |
+| Mutants | 26 of 30, 14 of 20 in control | one survivor in each set (29 of 30, 19 of 20), the same two as in r13, which change no output (test plan) | r33 |
+| Coverage | 90% of lines and branches | the sign-off's coverage group passes, lines 99.7% and branches 98.7% | r33 |
+| Gate-level bench | every run on the synthesized and final netlists | passes | r33 |
+| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit; r20 found that it fails once a clone feeds the next state of a cloned register, r23 that listing the unmatched registers as retimed does not help); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2, every output compared | r33, r20, r23 |
+| Power | for the IR analysis | 53.1 mW | r33 |
 
-Stage report of r30 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
+Stage report of r33 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
 
 ```
-apply                s5           86     0   1103.0    684.0    146.2  u_apply.s4_rows[4]$_DFF_P_/QN -> u_apply.s5_sum_i[23]$_DFF_P_/D
-multiply-accumulate  s1          333     0   1209.0    777.2     40.0  ...u_backsub.source[0]$_SDFFCE_PN0P__clone5/QN -> ...u_cmac.s1_a_im[5]$_DFF_P__clone3/D
+apply                s2           51    26   1120.0    679.3    134.1  u_apply.s2_last_slot$_DFFE_PP_/QN -> u_apply.s2_read_issued$_DFF_P__clone3/D
+multiply-accumulate  s1          333     0   1232.0    803.2     34.9  _124461__clone7/QN -> u_solve_ctrl.g_lane[0].u_backsub.u_cmac.s1_a_im[8]$_DFF_P__clone1/D
 Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
-  apply                s5           684.0 ps  ok
-  multiply-accumulate  s4           767.8 ps  ok
-  conversion           s1           767.6 ps  ok
-  reciprocal           divisor      501.7 ps  ok
+  apply                s2           679.3 ps  ok
+  multiply-accumulate  s3           737.9 ps  ok
+  conversion           s2           765.1 ps  ok
+  reciprocal           divisor      480.4 ps  ok
 ```
 
 ## Status
 
 The macro is not signed off, and release 1.0 is not made
-(`doc/release_notes.rst`; `signoff run --release` on r30's build at commit e296536 gave SIGNOFF
-FAIL, 29 passed, failed rtl, the one open item, with `record` passed). The sign-off of run r30 gave SIGNOFF
-OPEN with 28 checks passed:
+(`doc/release_notes.rst`; `signoff run --release` on r33's build at commit 470938b gave SIGNOFF
+FAIL, 29 passed, failed rtl, the one open item, with `record` passed, 18 of
+18 figures). The sign-off of run r33 gave
+SIGNOFF OPEN with 28 checks passed:
 lock, rebuilt, placement, size, structure, design, grid, crossings,
 electrical, parasitics, slack, corners, LVS, coverage, bench, equiv, power,
 clocks, constrained, exceptions, sdc, macros, IR, routing, gatesim,
 mutants, DRC and goals. One is open:
 - rtl (open, with a reason that starts with 'tool:'): the check cannot
-  match the registers that cloning by location adds (749 registers of the
-  final netlist and 1,200 of the RTL without a partner in r30, as in r13,
-  r18 and r19), although the final netlist equals the synthesized one (`equiv`)
-  and passes every bench run (`gatesim`). It was tried again with signoff
-  1.6d on runs r11 to r14, twice on r18, on r19, in r23, in r25, in r27 and
-  in r30 (alone and in the sign-off) with the same result.
+  match the registers that cloning by location adds (760 registers of the
+  final netlist and 1,178 of the RTL without a partner in r33; 749 and
+  1,200 in r13, r18, r19 and r30), although the final netlist equals the
+  synthesized one (`equiv`) and passes every bench run (`gatesim`). It was
+  tried again with signoff 1.6d on runs r11 to r14, twice on r18, on r19,
+  in r23, in r25, in r27, in r30, r32 and r33 with the same result.
   Run r20 (`runs/r20_rtl_clones.rst`) judged r18's stage results and trial
   netlists with the check alone: it passes on the synthesized netlist,
   after the scan swap and after scan stitching, and fails as soon as a
@@ -114,64 +108,69 @@ mutants, DRC and goals. One is open:
   RTL under the check's `[[retimed]]` setting: 2,912 were then without a
   partner and the check failed as before, so the setting is not used. In its place the project's
   lockstep run (`tests/lockstep/run.sh`) drives the RTL and the final
-  netlist alike and compares every output in every cycle (`scan_out`
-  since r30); on r30's final netlist it passed with seed 1 (638,831 core
-  and 75,143 ring cycles) and seed 2 (641,296 and 75,433), no
-  difference.
+  netlist alike and compares every output, `scan_out` included, in every
+  cycle; on r33's final netlist it passed with seed 1 (638,831 core and
+  75,143 ring cycles) and seed 2 (641,296 and 75,433), no difference.
 
-All 15 own checks of `scripts/signoff.sh` pass on r30: floorplan, routed
+All 15 own checks of `scripts/signoff.sh` pass on r33: floorplan, routed
 layout, fanout, SLVT, stage report, clock report, scan shift, four-state
 on the synthesized and on the final netlist, lockstep with two seeds, view
 comparison, parasitic comparison and hand-off. The view comparison judges
-every port, and its largest difference is 1.0 ps (`ring_out_data[2]`,
-late at SS). The top-level acceptance check of the abstract (`make
-abstract-check`, 4 threads, 17 min beside the sign-off) passed on r30's
+every port, and its largest difference is 1.2 ps (`out_valid` late at SS, `out_prb[3]` late at FF). The top-level acceptance check of the abstract (`make
+abstract-check`, 4 threads, beside the sign-off) passed on r33's
 views: all 1,059 reserved M7 tracks free and routed straight across both
 instances without a violation, and 24 port paths per corner of the two
 instances timed with the late and early views, none negative, the least
-43.2 ps (`runs/r10_abstract_check.rst`, `runs/r30_scan_out_gate_eco.rst`).
+43.0 ps (`runs/r10_abstract_check.rst`, `runs/r33_eco_gate_clones.rst`).
 
-Run r30 is the timing ECO (`flow/eco.tcl`, `make eco`) on r18's routed
-database, as committed at 505b8eb. After the repair of transitions it puts
-an AND with `test_mode` between each chain's last flop and the buffer at
-its `scan_out` pin, so that `scan_out` is 0 outside test mode as the RTL
-ties it (run r27 had found `scan_out[3:0]` unknown after reset on r19's
-final netlist, since chains 0 to 3 end in registers without reset). It
-puts a buffer at the pin of the seven outputs whose last buffer placement
-had left 23 to 121 um inside (`out_tone[3]` the farthest, which r18's view
-comparison had failed by 6.3 ps), repairs setup and hold with margins of
-25 ps and 15 ps, and reroutes the changed nets and every clock net, clean
-after 38 minutes of detailed route. Run r19, the ECO before it, rerouted
-the whole block (1 h 14 min of detailed route in r25), and gave setup
-+37.7 ps and the same hold. A reroute of the changed nets alone does not
-converge here (r21: 523 violations, every one a clock net's double
-spacing). Hold at FF is +14.8 ps, which leaves more than the 4 to 6 ps by
-which hold inside a block has read worse in flat top-level timing on this
-library. `make signoff` builds variant `base`, the ECO and its views
+Run r33 is the timing ECO (`flow/eco.tcl`, `make eco`) of commit 2fb2a9b
+on r32's routed base database. It first merges back each gate that the
+global route's timing repair cloned behind a register, where the clone
+takes that register over 32 loads (two in r32, behind the lane
+multiplier's `s1_b_im[11]` and `s1_b_im[19]`, whose 33 loads failed r32's
+fanout check). It then repairs transitions, puts an AND with `test_mode`
+between each chain's last flop and the buffer at its `scan_out` pin, so
+that `scan_out` is 0 outside test mode as the RTL ties it (run r27), puts
+a buffer at the pin of the five outputs whose drivers stood 42 to 50 um
+inside, repairs setup and hold with margins of 25 ps and 15 ps without
+gate cloning, and reroutes the changed nets and every clock net
+(34 minutes of detailed route). A reroute of the changed nets alone does
+not converge here (r21: 523 violations, every one a clock net's double
+spacing). Hold at FF is +5.4 ps, which lies within the 4 to 6 ps by
+which hold inside a block has read worse in flat top-level timing on
+this library, so the top level must time hold at that endpoint. `make signoff` builds variant `base`, the ECO and its views
 (`make eco-views`), and judges `eco`.
 
-RTL freeze is declared at commit 5d80254: the RTL (`rtl/`) and
+RTL freeze is declared at commit bfeb7d5: the RTL (`rtl/`) and
 `design.json` have not changed since, and later changes need a reason from
-a report, a review or a failing test. Its one change against the freeze of
-3fe4df7 moves the apply's partial product selection from s4 into s3 at the
-same six-cycle latency, because the stage report gave apply s3 416.5 ps in
-r11. The bench, the apply unit bench and the sign-off groups design, bench,
-coverage and mutants pass on it; the arithmetic and the model are
-unchanged.
+a report, a review or a failing test. Its changes against the freeze of
+5d80254 mend four faults, each shown by a bench test that fails on the
+RTL of 5d80254: a ring read is taken from one value of its register
+(bytes 3 to 5 held from byte 2), a solve whose `done` comes in the cycle
+in which the toggling element is in s1 is switched in, `SOLVE_CYCLES`
+restarts only while no solve runs, and a `COMMIT` of a parity whose words
+were lost to a cut command or a core reset is refused (`DESC_ERROR`,
+`MASK_NOT_LOADED` at the slot's solve point). The bench, the unit benches
+and the sign-off groups design, bench, coverage and mutants pass on it.
 
-`make ci` passed in a fresh clone with an empty home at commit e296536
-in 12 minutes at low priority beside the release run (at commit a1dfc5e
-in 11 minutes with nothing else running; likewise at
-commit 35ef901 on a new machine, in 11 minutes; at commit a833705, on the
-machine before, in 19 minutes beside the first stages of the base flow;
-earlier at commit bc59bbd in about 18 minutes, and
-at commit 73ffb08, which holds the ECO stage, in about 26 minutes beside
-the ECO's detailed route). Its eleven steps: lock (nothing to compare in the clone),
+`make ci` passed in a fresh clone with an empty home at commit 2fb2a9b
+in 13 minutes at low priority beside the views of r33 (at commit e296536
+in 12 minutes beside a release run; at commit a1dfc5e in 11 minutes with
+nothing else running; at commit 73ffb08, which holds the ECO stage, in
+about 26 minutes beside the ECO's detailed route). Its eleven steps: lock (nothing to compare in the clone),
 model tests, unit benches (the solve bench at one to four lanes), the
 `design`, `bench`, `coverage` and `mutants` groups of the sign-off, the
 flow through global placement with the floorplan and placed-design checks,
 the lockstep run on the synthesized netlist (the error-flag phase
 included), and `signoff run --early`.
+
+Closed in run r33 (`runs/r33_eco_gate_clones.rst`):
+- r32's miss of the datapath fanout limit (two registers at 33 loads after
+  the global route's gate cloning), by merging such clones back in the
+  ECO.
+
+Closed in run r32 (`runs/r32_rtl_repairs.rst`) and kept in r33:
+- the four RTL faults above, laid out from an empty build folder.
 
 Closed in run r30 (`runs/r30_scan_out_gate_eco.rst`):
 - the four-state run's miss on the final netlist (run r27): `scan_out` is
@@ -192,9 +191,10 @@ Closed in run r19 (`runs/r19_timing_eco.rst`):
 - a completed run of the timing ECO stage.
 
 Closed in run r18 (`runs/r18_tree_in_flow.rst`):
-- the static drop on VSS, 1.95% against 2.43% in r13 (1.95% in r19 and r30). The
-  worst point is still in the gap between `u_acc_ram3` and `u_wgt_ram0`,
-  and the cause of the fall was not traced.
+- the static drop on VSS, 1.95% against 2.43% in r13 (1.95% in r19 and
+  r30, 1.73% in r33, at 109.1, 73.4 um). In r18 to r30 the worst point lay
+  in the gap between `u_acc_ram3` and `u_wgt_ram0`, and the cause of the
+  fall was not traced.
 
 Closed in run r14 (`runs/r14_derated_views.rst`):
 - the derates and early delays of the Liberty views: their setup and hold
@@ -221,27 +221,31 @@ M8/M9 grid ECO; the stacked SRAM gap.
 
 Open:
 - the rtl check's matching of cloned registers (tool limit, above);
-- `clk` skew is 93.9 ps routed at SS in r30 (r19 93.8, r18 93.7, r13 94.9,
-  r12 75.3, r11 55.3). Four attempts on the tree are recorded: the replayed script
-  changes in r13's tree step (113.4 ps after the step), the builder without
-  delay derates (r15, no change), the split of the two largest clock gates
-  (r16, 111.9 ps), and the split with the script changes (r17 on r13's
-  placement, 93.7 ps after the step, taken into the flow as r18). After the
-  tree step the late end of r18 is the split `u_pack` group of 192
-  registers and small gates behind the builder's delay buffers; r13's tree
-  lost 18 ps of skew in routing and r18's none, for a reason not yet read
-  from the paths;
-- the flow's placement leaves some output buffers far from their pins;
-  the ECO mends this after routing, and a new build of `base` would place
-  them as r18 did;
+- `clk` skew is 68.7 ps routed at SS in r33 (r32 68.7, r30 93.9, r18
+  93.7, r13 94.9, r12 75.3, r11 55.3). The same tree scripts gave less
+  skew on the netlist of the repaired RTL than on r18's, and the cause
+  was not read from the paths. Four attempts on the tree are recorded
+  (r13, r15, r16, r17, taken into the flow as r18);
+- the flow's placement leaves some output buffers far from their pins
+  (five of them 42 to 50 um inside in r32's base); the ECO mends this
+  after routing;
 - an ECO that reroutes only the changed nets does not converge here: run
   r21 (`runs/r21_eco_changed_nets.rst`) read its 523 router violations,
   all of them the clock nets' non-default rule (double spacing on M1 and
   M2) against rails and neighbours, on clock nets that keep their wires;
-  the ECO therefore frees every clock net's wires as well (r26, r30);
-- the `scan_out` gate is made by the ECO, not by scan stitching, so that
-  the base database stays r18's; a new base build should make it in
-  `flow/scan_stitch.tcl`, where the pin buffers are made;
+  the ECO therefore frees every clock net's wires as well (r26, r30, r32,
+  r33);
+- the `scan_out` gate is made by the ECO, not by scan stitching; r32's
+  base build kept the flow of f18d484 unchanged, and the gate's place in a
+  later base build is `flow/scan_stitch.tcl`, where the pin buffers are
+  made;
+- the base flow's global route repairs timing with gate cloning, which
+  can take a register over 32 loads (two in r32); the ECO merges such
+  clones back, and a later base build could run that repair without gate
+  cloning instead;
+- hold at FF is +5.4 ps in r33 (+5.4 ps in r32, +14.8 ps in r30): the
+  ECO repairs hold with a 15 ps margin before it reroutes the clock nets,
+  and the reroute takes slack from the tightest endpoints;
 - the Liberty views are written with the functional constraints, where
   `scan_out` is now constant, so they give `scan_out` no arc, and no view
   is written in shift mode: the top times the scan ports in shift from the
@@ -249,7 +253,7 @@ Open:
   mode);
 - the descriptor inputs carry two hold cells each (about 220 ps at SS),
   added by the tree step's hold repair behind the delayed macro branch of
-  `clk`; the top's setup slack at these ports is 136.0 ps at SS (r30);
+  `clk`; the top's setup slack at these ports is 137.6 ps at SS (r33);
 - the review findings S2 and S3 are settled by stating the behaviour in the
   interface document, and their recommended RTL fixes are open; S1 and S4
   are settled in the specification without an RTL change;
@@ -270,6 +274,32 @@ Open:
   with seven lines of the same shape (the duplicate finder's one report
   on this change); they were not merged into one procedure, since any edit
   of the script runs the ECO again;
+- descriptor words that the port has taken but not yet written when
+  `rst_n` falls are lost without a flag if no further payload word of
+  their command follows the reset, and a later `COMMIT` of that parity
+  then still sets its loaded mark (interface document, integration notes,
+  which ask for a full reload after a reset that met an open or waiting
+  command);
+- payload words dropped after a core reset set the lost marks of both
+  parities, because their parity is not known after the reset, so the
+  next `COMMIT` of the other parity is refused as well, even after a
+  whole load;
+- the bench tests of the solve end at the toggle and of `SOLVE_CYCLES`
+  during a solve (run solve_end) are calibrated for one lane, the default
+  build; the rule at two to four lanes is stated from the RTL's `done`
+  timing (2, 3 and 7 cycles after the last weight write) and checked only
+  through the solve unit bench's lengths; a build at another lane count
+  fails these tests rather than skipping them;
+- the ring read test (run reset_ring) tears no `SLOT_COUNT` read; a read
+  of `STATUS` whose bit 31 and bits 9:0 change apart is not tested, since
+  a core reset leaves bits 7:0 as they were;
+- the weight conversion's four-step agreement with a floating-point solve
+  is claimed for basis amplitudes of 400 to 2,000; below 400 the model
+  reached 11.3 steps over the ranges of the earlier claim;
+- the duplicate finder reports the set-up of the new bench tests as
+  repeating that of the overrun run (tb/pimc_tb.sv, about 17 lines), and
+  the lost and loaded marks in `rtl/pimc_desc.sv` as two always blocks of
+  the same shape; both were left, since each is short and reads plainly;
 - detailed routing still spends most of its first passes on end-of-line
   keep-out at M2 cell pins, a known weakness of the router's pin access on
   this library.
@@ -282,7 +312,7 @@ Each of these was seen to fail on a bad input.
 |---|---|---|
 | `scripts/check_floorplan.py` | utilization, outline, keep-outs, pin sides, macro orientation, chains, routing layers, M7 channels on the placed design | pin sides swapped in a copy of `flow/config.mk` (`in_*` east, `out_*` west) |
 | `scripts/check_routed.py` | M7 channels in the routed layout and its LEF abstract, no signal above M7, abstract pins and supplies, utilization and outline | an M7 wire and an M7 obstruction inside a channel, a supply pin without M9, a missing file |
-| `scripts/check_fanout.py` | datapath registers drive at most 32 loads, counted through buffers and inverters | the design without cloning (325 registers above 32) |
+| `scripts/check_fanout.py` | datapath registers drive at most 32 loads, counted through buffers and inverters | the design without cloning (325 registers above 32); r32's final database (two registers at 33, behind gates cloned by the global route's repair) |
 | `scripts/check_slvt.py` | SLVT share at most 35% | a bad input when the check was added (commit 27aed2a) |
 | `scripts/stage_report.py` | worst path of every apply and solve stage at SS, SRAM inputs as stage ends and paths from SRAM outputs aside (such a stage is judged by its worst path from registers); each pipeline's shallowest stage at least half the period | `tests/cases/stage_table_short.txt` (a stage that only copies a register), a run without the required SPEF, a SPEF cut to 60% of its nets |
 | `scripts/clock_report.tcl` | insertion delay and skew per clock and clock gate, transition of every clock net | a database without a clock tree |
@@ -292,7 +322,7 @@ Each of these was seen to fail on a bad input.
 | `tests/scan/run.py` | shift through every scan chain of the netlist, through buffers, inverters and one AND behind the last flop whose second input comes from `test_mode` through buffers alone | a bad input when the check was added (commit 27aed2a); r29's final netlist with the AND of chain 0 on `scan_en` (run r30: chain 0 broken, 1,377 mismatches) |
 | `tests/xprop/run.sh` | no unknown control output (`out_valid`, `desc_ready`, `ring_out_valid`, `scan_out`) after reset (Icarus, four-state), on the synthesized netlist and, since run r27, on the final netlist | a bad input when the check was added (commit 27aed2a); r19's final netlist (`scan_out[3:0]` unknown, run r27) |
 | `tests/lockstep/run.sh` | the RTL and a gate netlist driven alike (workload and load-limits cases, a solve of random elements, random traffic with resets of either domain, and the error flags `LATE_START`, `OVERRUN`, `SOLVE_MISSED`, `ORDER_ERROR` and `DESC_ERROR` raised and read over the ring, `OVERRUN` both by a run written in a solve and by the next slot), every output compared in every cycle (`scan_out` since run r30); stands in for the sign-off's rtl check | a netlist copy with one gate's function swapped (`--mutate`, `u_apply.corrected[3]` AO21 into OA21: `out_y_i` differs at core cycle 1,254); r26's final netlist, without the `scan_out` gate (run r30: `scan_out` 0xf1 against 0x0 at core cycle 16) |
-| `tests/solve/run.sh` | the solve bench at one to four lanes, each slot's solves within 29,988 cycles | a bound of 20,000 cycles, five lanes (no completion), a corrupted case file |
+| `tests/solve/run.sh` | the solve bench at one to four lanes, each slot's solves within 29,989 cycles | a bound of 20,000 cycles, five lanes (no completion), a corrupted case file |
 | `scripts/power_sources.py` | generates the bump feed points under each 16 um pad; stops when a pad covers no strap of its rail | the grid before `flow/grid_eco.tcl` (10 pads without a strap), the synthesized database |
 | `scripts/ir_map.tcl` | static drop per rail at the feed points, with the drop maps | a feed point on no M9 strap |
 
@@ -338,5 +368,5 @@ folder.
 | `flow/` | flow settings and hooks, floorplan generator |
 | `scripts/` | the project's own checks, reports and generators, CI and sign-off drivers |
 | `signoff/` | sign-off configuration, the specification's limits, bump feed points, pending list |
-| `views/` | LEF abstract and Liberty views of the last closing run's database (r30), generated by `flow/views.tcl` |
+| `views/` | LEF abstract and Liberty views of the last closing run's database (r33), generated by `flow/views.tcl` |
 | `runs/` | table of runs and a record of each run that decided something |
