@@ -162,10 +162,7 @@ test plan in the specification.
        after a core reset, has the next ``COMMIT`` of that parity rejected
        with ``DESC_ERROR``. A slot not loaded at its first element counts
        as gated and is not solved (``MASK_NOT_LOADED``). Words taken by the
-       port but not written when ``rst_n`` falls are lost without a flag if
-       no payload word of their command follows, so the integration notes
-       ask for a full reload after a reset that met an open or waiting
-       command.
+       port before ``rst_n`` falls are still written during the reset.
      - descriptors, reset_core, reset_in_mask
    * - C2
      - serious

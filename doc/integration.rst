@@ -161,28 +161,28 @@ Ring reset alone). What the SoC must do after each is given below.
 ==============  ==========================================  ==========================================
 Reset           Effect                                      Action of the SoC
 ==============  ==========================================  ==========================================
-``rst_n``       elements in flight and descriptor commands  send the next slot's ``COMMIT`` again if
-alone           lost, both loaded marks clear, outputs      no descriptor command was open or waiting
-                equal inputs until a slot solved after the  in the port when ``rst_n`` fell, and
-                reset is switched in, ring served with      otherwise its load in full from its first
-                ``STATUS[31]`` at 1                         header with its ``COMMIT``, because the
-                                                            loaded marks are clear, and its symbol 0
-                                                            whole, because only such a slot is solved
+``rst_n``       elements in flight lost, descriptor words   send the next slot's ``COMMIT`` again if
+alone           taken by the port written, an open command  every descriptor command sent before
+                cut, both loaded marks clear, outputs       ``rst_n`` fell was complete, and otherwise
+                equal inputs until a slot solved after the  its load in full from its first header
+                reset is switched in, ring served with      with its ``COMMIT``, because the loaded
+                ``STATUS[31]`` at 1                         marks are clear, and its symbol 0 whole,
+                                                            because only such a slot is solved
 ``rst_ring_n``  ring registers at their defaults, ring      write ``CONTROL``, ``LOAD_BASIS`` and
 alone           bytes dropped until ``ring_in_valid`` has   ``LOAD_REPLICA`` again where they differ
                 been low at a working edge, core running    from the defaults, because the core takes
                                                             the ring's values at its next transfer
 ==============  ==========================================  ==========================================
 
-A core reset has one known limit. The words of a command that the port had
-taken but not yet written when ``rst_n`` fell are lost without a flag if no
-further payload word of that command follows the reset. A later ``COMMIT``
-of that parity then still sets the loaded mark, so the SoC must reload in
-full whenever a command was open or waiting in the port. The reload must
-begin with its first header. Payload words sent after the reset ahead of a
-header are dropped with ``DESC_ERROR`` and set the lost marks of both
-parities, and the next ``COMMIT`` of each parity is then rejected, so that
-its slot is not solved.
+Descriptor words that the port took before ``rst_n`` fell are still written
+during the reset, so a source that does not see the reset loses none of
+them. A reload must begin with its first header. Payload words sent after
+the reset ahead of a header are dropped with ``DESC_ERROR`` and set the lost
+marks of both parities, and the next ``COMMIT`` of each parity is then
+rejected, so that its slot is not solved. A second core reset before that
+``COMMIT`` clears the lost marks again, so a ``COMMIT`` after it sets the
+loaded mark of a load that lacks the dropped words. Only ``DESC_ERROR``
+shows this, and only if the flag reached the ring before the second reset.
 
 Port timing
 ===========

@@ -91,9 +91,11 @@ the domain works. A reset input that rises close to an edge can add one more
 edge. In ``test_mode`` the synchronizers pass the reset pins straight
 through.
 
-The edges at which the core is still in reset drop every element and
-descriptor word. ``desc_ready`` is low from the moment ``rst_n`` falls until
-after the second edge that follows the rise of ``rst_n``. It is high again in
+The edges at which the core is still in reset drop every element and take
+no descriptor word. Words that the port took before ``rst_n`` fell are still
+decoded and written (Command rules). ``desc_ready`` is low from the moment
+``rst_n`` falls until after the second edge that follows the rise of
+``rst_n``. It is high again in
 the cycle that ends with the fourth edge at the latest, so a word offered at
 once is taken by that edge. An element at the ports at the third edge is
 taken and cleaned as usual.
@@ -113,9 +115,10 @@ solve                       abandoned with no flag
 accumulator words           contents kept, unusable until a slot whose symbol 0 is taken whole
 slot in use                 none
 loaded and lost marks       all clear
-descriptor command          discarded with any words waiting in the port and a held replica
-                            half, payload words dropped until the next header, each with
-                            ``DESC_ERROR`` and setting the lost marks of both parities
+descriptor words            those taken before the reset written, then the command discarded
+                            with a held replica half, payload words dropped until the next
+                            header, each with ``DESC_ERROR`` and setting the lost marks of both
+                            parities
 mask and replica words      contents kept
 configuration in the core   defaults (``CONTROL`` 0x3, loads 0x000100 and 0x000004) until the
                             first transfer after the reset
@@ -369,6 +372,8 @@ header before the count is reached                     ``DESC_ERROR``, lost mark
                                                        header is decoded as usual
 payload word after its parity has become the slot      ``DESC_ERROR``, dropped, command closed, lost mark of its parity
 in use                                                 set
+words taken but not decoded when ``rst_n`` falls       decoded as above and written by the third edge after the fall,
+                                                       but no loaded mark, lost mark or flag is kept
 payload words after a core reset                       each dropped with ``DESC_ERROR`` until the next header, lost
                                                        marks of both parities set
 =====================================================  ===================================================================

@@ -72,8 +72,9 @@ document. Inside the macro it follows from three rules:
 
 * The core reset clears the core's control state (loaded and lost marks,
   slot in use, ready marks, ``weights_on``, order tracking, the solve, the
-  descriptor decoder and the core end of the crossing). SRAM contents are
-  never cleared.
+  descriptor decoder and the core end of the crossing). The descriptor
+  queue and command are cleared at the third edge of the reset, after the
+  words already taken are written. SRAM contents are never cleared.
 * The ring reset clears the ring node, its registers and the ring end of the
   crossing.
 * Each end of the crossing is also reset by the other domain's synchronized
@@ -749,7 +750,12 @@ reset_in_mask         A load of parity 1 cut after its ``MASK`` header and 40 ma
                       way. Each time ``DESC_ERROR`` is set, the slot of parity 1 raises
                       ``MASK_NOT_LOADED`` at its solve point and is not solved, and the next
                       slot's outputs equal its inputs. A whole load of parity 1 afterwards is
-                      taken and solved.
+                      taken and solved. Then a load of parity 1, one ``MASK`` command a symbol,
+                      meets two core resets: one falls 200 ps after the edge that takes the
+                      last word of symbol 2 while an element reads a new mask word, and one
+                      after the last word of symbol 11 is taken behind a word that waits in
+                      the same way. The source goes on, and the weights of the next slot show
+                      that both words were written.
 ====================  ==========================================================================
 
 The other checks are given below.

@@ -54,9 +54,24 @@ module pimc_desc (
   logic        take;
   logic        pop;
 
-  assign take       = desc_valid & desc_ready_q;
+  assign take       = desc_valid & desc_ready_q & rst_sync_n;
   assign head_valid = entry_valid[read_pointer];
   assign head       = entry[read_pointer];
+
+  // Words already taken when rst_n falls are still decoded, and written
+  // by the third edge of the reset, at which queue and command are
+  // cleared. The element stream no longer reads the macros by then, so
+  // no write waits, and a source that does not see the reset loses none
+  // of its words. At power-up the unknown queue can only write to the
+  // macros, whose contents are unknown anyway.
+  logic [1:0] reset_edges;
+  logic       clear;
+
+  always_ff @(posedge clk) begin
+    reset_edges <= {reset_edges[0], ~rst_sync_n};
+  end
+
+  assign clear = ~rst_sync_n & reset_edges[1] & reset_edges[0];
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     assign entry_next[e] = (entry_valid[e] & ~(pop & (read_pointer == 1'(e))))
@@ -70,16 +85,22 @@ module pimc_desc (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (clear) begin
       entry_valid   <= 2'b00;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
-      desc_ready_q  <= 1'b0;
     end else begin
       entry_valid   <= entry_next;
       write_pointer <= write_pointer ^ take;
       read_pointer  <= read_pointer ^ pop;
-      desc_ready_q  <= ~(&entry_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      desc_ready_q <= 1'b0;
+    end else begin
+      desc_ready_q <= ~(&entry_next);
     end
   end
 
@@ -180,7 +201,7 @@ module pimc_desc (
   assign word_done = pop & payload_store & (~command_replica | half_valid);
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
+    if (clear) begin
       resync     <= 1'b1;
       command    <= 1'b0;
       half_valid <= 1'b0;

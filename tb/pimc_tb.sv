@@ -2075,6 +2075,120 @@ module pimc_tb;
   endtask
 
   // ============================================================
+  // Run: reset_in_mask, words waiting at the reset
+  // ============================================================
+  // Parity 1 holds slot A's masks while slot N is loaded, one MASK
+  // command a symbol, and slot B of parity 0 is in use. rst_n falls just
+  // after the edge that takes the last word of symbol 2 together with an
+  // element that reads a new mask word, so the word waits for the macro.
+  // It falls again just after the edge that takes the last word of
+  // symbol 11 behind a word that waits in the same way. The source goes
+  // on as if nothing happened. Both words must still be written, so slot
+  // N is solved with its own masks and slot C is cleaned with its
+  // weights. Slot A's classes differ from N's in PRBs 96 to 105.
+  localparam bit [13:0] QUEUE_SLOT     = 14'h1805;   // symbols 0, 2, 11 and 12
+  localparam int        QUEUE_GROUPS   = 7;
+  localparam real       QUEUE_RESET_NS = 50.0;
+
+  task automatic queue_mask_words(slot_plan plan, int symbol, int first, int last);
+    if (first == 0) desc_put(header(OPCODE_MASK, 1, 8 * symbol, QUEUE_GROUPS));
+    for (int g = first; g <= last; g++) desc_put({32'b0, plan.mask_word(symbol, g)});
+  endtask
+
+  // offer a descriptor word with the next element, both taken at one
+  // edge; returns 200 ps after that edge
+  task automatic element_with_word(slot_plan plan, int prb, int tone, bit [63:0] word);
+    longint transfers_before;
+    transfers_before = desc_transfers;
+    drive_element(plan, 0, 0, 0, prb, tone, TAG_NONE);
+    desc_valid = 1'b1;
+    desc_data  = word;
+    @(posedge clk);
+    #(0.2);
+    if (desc_transfers != transfers_before + 1) fail("stimulus: descriptor word not taken with its element");
+  endtask
+
+  task automatic reset_after_edge();
+    core_reset_now();
+    desc_valid = 1'b0;
+    in_valid   = 1'b0;
+    #(QUEUE_RESET_NS);
+    core_reset_release();
+    wait_core_cycles(4);
+  endtask
+
+  task automatic run_reset_in_queue();
+    slot_plan  plan_a;
+    slot_plan  plan_b;
+    slot_plan  plan_n;
+    slot_plan  plan_c;
+    bit [31:0] cycles_n;
+    longint    earliest_write;
+    longint    latest_write;
+    load_set(0, "reset_in_mask_n");
+    plan_a = new(1103, 0);
+    plan_b = new(1101, 0);
+    plan_n = new(1102, PROFILE_PRB105);
+    plan_c = new(1104, 0);
+    for (int p = 96; p < PRBS; p++) begin
+      if (plan_a.mask_class(2, p) == plan_n.mask_class(2, p) || plan_a.mask_class(11, p) == plan_n.mask_class(11, p))
+        fail($sformatf("stimulus: slots A and N share the class of PRB %0d", p));
+    end
+    start_up();
+    load_slot(plan_a, 1);
+    ring_settle();
+
+    // slot B in use, N's masks of symbols 0 to 2 but the last word
+    stream_tag = TAG_NONE;
+    for (int p = 0; p < 16; p++) begin
+      for (int t = 0; t < TONES; t++) drive_element(plan_b, 0, 0, 0, p, t, TAG_NONE);
+    end
+    drive_idle(1);
+    queue_mask_words(plan_n, 0, 0, QUEUE_GROUPS - 1);
+    queue_mask_words(plan_n, 1, 0, QUEUE_GROUPS - 1);
+    queue_mask_words(plan_n, 2, 0, QUEUE_GROUPS - 2);
+
+    // the last word of symbol 2 waits for the read of PRB 16's mask word
+    element_with_word(plan_b, 16, 0, {32'b0, plan_n.mask_word(2, QUEUE_GROUPS - 1)});
+    reset_after_edge();
+
+    // the source goes on, symbol 11 but its last two words
+    for (int s = 3; s < 11; s++) queue_mask_words(plan_n, s, 0, QUEUE_GROUPS - 1);
+    queue_mask_words(plan_n, 11, 0, QUEUE_GROUPS - 3);
+    for (int p = 16; p < 32; p++) begin
+      for (int t = (p == 16); t < TONES; t++) drive_element(plan_b, 0, 0, 0, p, t, TAG_NONE);
+    end
+
+    // the next to last word waits for the read of PRB 32's mask word,
+    // and the last one is taken behind it
+    element_with_word(plan_b, 32, 0, {32'b0, plan_n.mask_word(11, QUEUE_GROUPS - 2)});
+    element_with_word(plan_b, 32, 1, {32'b0, plan_n.mask_word(11, QUEUE_GROUPS - 1)});
+    reset_after_edge();
+
+    // the rest of N's load, and slot B on to the end of chain 0
+    desc_start();
+    for (int s = 12; s < SYMBOLS; s++) queue_mask_words(plan_n, s, 0, QUEUE_GROUPS - 1);
+    load_replicas(plan_n, 1);
+    desc_put(header(OPCODE_COMMIT, 1, 0, 0));
+    for (int p = 32; p < PRBS; p++) begin
+      for (int t = (p == 32) ? 2 : 0; t < TONES; t++) drive_element(plan_b, 0, 0, 0, p, t, TAG_NONE);
+    end
+    drive_idle(SYMBOL_GAP);
+    expect_status(0, "after the load of slot N across two core resets");
+
+    // slot N, solved with its own masks
+    drive_slot(plan_n, 1, QUEUE_SLOT);
+    await_solve_cycles(32'h0, last_symbol12_cycle + NEXT_SLOT_GAP - 1, cycles_n, earliest_write, latest_write);
+    expect_status(solve_flags(0) | FLAG_ORDER_ERROR, "after the solve of slot N");
+    wait_next_slot();
+
+    // slot C with N's weights
+    stream_tag = 0;
+    drive_symbol(plan_c, 0, 0);
+    expect_status(FLAG_ORDER_ERROR, "in slot C");
+  endtask
+
+  // ============================================================
   // Main
   // ============================================================
   initial begin
@@ -2105,7 +2219,10 @@ module pimc_tb;
         run_done_at_toggle();
         run_symbol12_in_solve();
       end
-      "reset_in_mask":     run_reset_in_mask();
+      "reset_in_mask": begin
+        run_reset_in_mask();
+        run_reset_in_queue();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     drive_idle(20);

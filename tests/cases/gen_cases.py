@@ -263,6 +263,7 @@ SOLVED = [
     ("overrun_b",       702, 0,              0x000100, 0x000004, (0, 12)),
     ("load_limits_a",   801, PROFILE_LIMITS, 0x000000, 0x000000, (0, 2, 12)),
     ("order_a",         901, 0,              0x000100, 0x000004, "order"),
+    ("reset_in_mask_n", 1102, PROFILE_PRB105, 0x000100, 0x000004, (0, 2, 11, 12)),
 ]
 
 

@@ -274,16 +274,15 @@ Open:
   with seven lines of the same shape (the duplicate finder's one report
   on this change); they were not merged into one procedure, since any edit
   of the script runs the ECO again;
-- descriptor words that the port has taken but not yet written when
-  `rst_n` falls are lost without a flag if no further payload word of
-  their command follows the reset, and a later `COMMIT` of that parity
-  then still sets its loaded mark (interface document, integration notes,
-  which ask for a full reload after a reset that met an open or waiting
-  command);
 - payload words dropped after a core reset set the lost marks of both
   parities, because their parity is not known after the reset, so the
   next `COMMIT` of the other parity is refused as well, even after a
   whole load;
+- a second core reset before that `COMMIT` clears the lost marks, so the
+  load is then taken without the dropped words, with `DESC_ERROR` as the
+  only sign (integration notes); the marks have no reset of their own
+  that could keep them through a core reset and still clear them at
+  power-up;
 - the bench tests of the solve end at the toggle and of `SOLVE_CYCLES`
   during a solve (run solve_end) are calibrated for one lane, the default
   build; the rule at two to four lanes is stated from the RTL's `done`
@@ -297,7 +296,8 @@ Open:
   is claimed for basis amplitudes of 400 to 2,000; below 400 the model
   reached 11.3 steps over the ranges of the earlier claim;
 - the duplicate finder reports the set-up of the new bench tests as
-  repeating that of the overrun run (tb/pimc_tb.sv, about 17 lines), and
+  repeating that of the overrun run (tb/pimc_tb.sv, about 17 lines, and
+  7 lines of declarations in the reset_in_mask run's second phase), and
   the lost and loaded marks in `rtl/pimc_desc.sv` as two always blocks of
   the same shape; both were left, since each is short and reads plainly;
 - detailed routing still spends most of its first passes on end-of-line
