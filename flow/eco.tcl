@@ -117,12 +117,24 @@ proc eco_source { net } {
   return "[$net getName]/$parity"
 }
 
+# The repair swaps the pins of commutative inputs after cloning (run r34:
+# a clone of an XNOR2 with A and B crossed), so the sources of such pins
+# are compared as sets. All inputs of AND, OR, NAND, NOR, XOR, XNOR and
+# MAJ commute, and in AO and OA gates those that differ only in the digit.
 proc eco_signature { inst } {
-  set signature [regsub {x[0-9p]+_ASAP7.*$} [[$inst getMaster] getName] {}]
+  set base [regsub {x[0-9p]+_ASAP7.*$} [[$inst getMaster] getName] {}]
+  set symmetric [regexp {^(AND|OR|NAND|NOR|XOR|XNOR|MAJ)[0-9]} $base]
+  set groups [dict create]
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-      lappend signature "[[$iterm getMTerm] getName]=[eco_source [$iterm getNet]]"
+      set pin [[$iterm getMTerm] getName]
+      set group [expr { $symmetric ? "inputs" : [regsub {[0-9]+$} $pin {}] }]
+      dict lappend groups $group [eco_source [$iterm getNet]]
     }
+  }
+  set signature [list $base]
+  foreach group [lsort [dict keys $groups]] {
+    lappend signature "$group=[lsort [dict get $groups $group]]"
   }
   return $signature
 }
