@@ -91,9 +91,9 @@ For the analysis the SRAMs draw the power that the specification states
 the logic's power from the workload run.
 
 The drops below were computed by ``scripts/ir_map.tcl`` with OpenROAD's
-analyze_power_grid on the routed design of run r33, at the typical corner,
-with every net toggling once in ten cycles (61.3 mW of cells and SRAMs) and
-the SRAM power above. They rest on typical SRAM models, so they are
+analyze_power_grid on the routed design of run r34, at the typical corner,
+with every net toggling once in ten cycles (55.0 mW in its report) and the
+SRAM power above. They rest on typical SRAM models, so they are
 estimates. The sign-off's figure, with the workload's activity, replaces
 them.
 
@@ -102,10 +102,10 @@ The worst points of the two rails are given below.
 ====  ===========  ========  =================================================
 Rail  Drop (mV)    Drop (%)  Worst point
 ====  ===========  ========  =================================================
-VDD   9.4          1.34      ``clkbuf_4_6_0_clk_regs`` at (109.1, 72.1) um,
-                             beside the west edge of ``u_wgt_ram0``
-VSS   9.6          1.37      ``clkbuf_5_13__f_clk_regs`` at (109.1, 73.4) um,
-                             beside the west edge of ``u_wgt_ram0``
+VDD   11.0         1.57      ``delaybuf_36_clk`` at (109.0, 96.4) um, west of
+                             ``u_wgt_ram0`` and below ``u_acc_ram3``
+VSS   10.9         1.56      ``clkbuf_1_1_0__062490_`` at (109.0, 96.1) um,
+                             west of ``u_wgt_ram0`` and below ``u_acc_ram3``
 ====  ===========  ========  =================================================
 
 The sign-off's analysis of the routed design of run r33, with the
