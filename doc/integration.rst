@@ -108,14 +108,14 @@ VSS   10.9         1.56      ``clkbuf_1_1_0__062490_`` at (109.0, 96.1) um,
                              west of ``u_wgt_ram0`` and below ``u_acc_ram3``
 ====  ===========  ========  =================================================
 
-The sign-off's analysis of the routed design of run r33, with the
-workload's activity at the same feed points, read 1.60% on VDD (11.2 mV)
-and 1.73% on VSS (12.1 mV), both at ``clk`` tree buffers beside the west
-edge of ``u_wgt_ram0``, as in run r32 and against 1.94% and 1.95% in run
-r30. That is the macro's own share of the supply budget. The requirement's
-3% per rail covers the drops of all levels together, since they add, so the
-SoC's grid and bumps down to the macro's M9 straps may drop at most the
-remaining 1.3% of VDD and 1.2% of VSS at this macro. In run r13 the
+The sign-off's analysis of the routed design of run r34, with the
+workload's activity at the same feed points, read 1.90% on VDD (13.3 mV)
+and 1.83% on VSS (12.8 mV), both at ``clk`` tree buffers at (109.0, 96.4)
+um, west of ``u_wgt_ram0``, against 1.60% and 1.73% in run r33. That is the
+macro's own share of the supply budget. The requirement's 3% per rail
+covers the drops of all levels together, since they add, so the SoC's grid
+and bumps down to the macro's M9 straps may drop at most the remaining
+1.1% of VDD and 1.1% of VSS at this macro. In run r13 the
 sign-off read 2.43% on VSS, at a cluster of ``clk`` tree buffers in the gap
 between ``u_acc_ram3`` and ``u_wgt_ram0``. From r18 on the worst points lie
 in or near that gap at lower drops, and the cause of the fall was not
@@ -238,18 +238,18 @@ Scan and test mode
 The macro is full scan with eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 6 run on ``clk`` and chain 7 on ``clk_ring``
 through the register ring, so no chain crosses between the clocks. Their
-lengths as built in run r33 (variant ``eco``) are given below.
+lengths as built in run r34 (variant ``eco``) are given below.
 
 =====  ============  =======
 Chain  Clock         Flops
 =====  ============  =======
-0      ``clk``       1,203
-1      ``clk``       1,287
-2      ``clk``       1,315
-3      ``clk``       1,299
-4      ``clk``       1,254
-5      ``clk``       1,414
-6      ``clk``       1,234
+0      ``clk``       1,218
+1      ``clk``       1,253
+2      ``clk``       1,326
+3      ``clk``       1,300
+4      ``clk``       1,239
+5      ``clk``       1,399
+6      ``clk``       1,271
 7      ``clk_ring``  211
 =====  ============  =======
 
@@ -273,7 +273,7 @@ chain's last flop and the buffer at its pin since run r30. Before it, each
 ``scan_out`` followed the last flop of its chain in functional mode, and
 chains 0 to 3 end in accumulation sum flops without reset, so in a
 four-state simulation of r19's final netlist ``scan_out[3:0]`` stayed
-unknown after reset (run r27). On r33's final netlist the four-state run
+unknown after reset (run r27). On r34's final netlist the four-state run
 finds every control output and ``scan_out`` known after reset, and the
 lockstep run finds ``scan_out`` at 0 in every cycle, as in the RTL.
 
@@ -337,24 +337,24 @@ without derates, is given below. The views state it as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` and
 ``clk_ring``, which equal the least and the largest figure of the table.
 
-The figures are from the routed design of run r33 (variant ``eco``), with
+The figures are from the routed design of run r34 (variant ``eco``), with
 its extracted parasitics, as ``make view-compare`` gave them. They rest on
 the typical-only SRAM clock pins, so they are estimates.
 
 ============  ======  ======  =========  ==========  =========
 Clock         Corner  Sinks   Min (ps)   Mean (ps)   Max (ps)
 ============  ======  ======  =========  ==========  =========
-``clk``       SS      9,016   324.6      378.2       409.8
-``clk``       FF      9,016   224.5      255.8       281.9
-``clk_ring``  SS      213     148.4      162.0       174.4
-``clk_ring``  FF      213     91.4       101.8       108.7
+``clk``       SS      9,016   353.2      396.4       433.1
+``clk``       FF      9,016   239.0      266.4       295.2
+``clk_ring``  SS      213     136.4      153.1       191.4
+``clk_ring``  FF      213     83.5       97.3        111.4
 ============  ======  ======  =========  ==========  =========
 
 The top level must reach each clock pin the mean insertion delay ahead of
 its own registers of that clock, so that the macro's registers are clocked
 together with the top's, as the port budgets assume. A clock tree tool that
 balances to the ``max_clock_tree_path`` arc clocks the macro's mean register
-early by the difference of max and mean (31.6 ps for ``clk`` at SS), which
+early by the difference of max and mean (36.7 ps for ``clk`` at SS), which
 the top must then allow for at the ports.
 
 Accuracy of the views
@@ -372,30 +372,29 @@ percent of the core period.
 The differences of the views from the macro for the worst port of each
 group are given below, with the derates applied on both sides. A negative
 figure for an output means that the view states a shorter delay than the
-macro. The figures are from the routed design of run r33 with its
-parasitics and its views (commit f939bcf). Those of run r30 differed from
-these by at most 0.2 ps in any row.
+macro. The figures are from the routed design of run r34 with its
+parasitics and its views (commit 0e8d47d).
 
 ==========  ======================  =========  =========
 Ports       Figure                  SS (ps)    FF (ps)
 ==========  ======================  =========  =========
-``in_*``    input setup             +0.0       +0.0
+``in_*``    input setup             +0.0       -0.0
 ``in_*``    input hold              +0.0       +0.0
-``out_*``   clock to output, late   -0.2       -0.2
-``out_*``   clock to output, early  -0.5       -0.6
-``desc_*``  input setup             +0.0       -0.0
-``desc_*``  input hold              -0.0       +0.0
-``desc_*``  clock to output, late   -0.5       -0.4
+``out_*``   clock to output, late   -0.3       -0.2
+``out_*``   clock to output, early  -0.8       -0.9
+``desc_*``  input setup             -0.0       +0.0
+``desc_*``  input hold              +0.0       +0.0
+``desc_*``  clock to output, late   -0.4       -0.3
 ``desc_*``  clock to output, early  -0.4       -0.4
-``ring_*``  input setup             +0.0       +0.0
-``ring_*``  input hold              -0.0       -0.0
+``ring_*``  input setup             +0.0       -0.0
+``ring_*``  input hold              +0.0       +0.0
 ``ring_*``  clock to output, late   -0.5       -0.5
-``ring_*``  clock to output, early  -0.7       -0.6
+``ring_*``  clock to output, early  -0.8       -0.8
 ==========  ======================  =========  =========
 
 Every port lies within the 5 ps, so the comparison passes. The largest
-difference of one port is -1.2 ps (``out_prb[3]``, late) at SS and -1.2 ps
-(``out_valid``, late) at FF. The writer lumps each output's port net into
+difference of one port is -1.2 ps (``out_y_i[4]``, late) at SS and -1.1 ps
+(``out_y_i[4]``, late) at FF. The writer lumps each output's port net into
 the pin's capacitance, so the view's table over the load leaves out the
 net's resistance between the last buffer and the top's load. In run r18 the
 buffer of ``out_tone[3]`` stood 121 um from its pin, on a net of 18.4 fF,
@@ -403,12 +402,11 @@ and the view's delay was 6.3 ps short. The timing ECO of run r19 put a
 buffer at the pin of every output whose driver stood more than 20 um away,
 so that each port net is short.
 
-Inside the macro the hold slack at FF is +5.4 ps (run r33, from
-``u_accum.s12_total[2][1]`` to the scan input of
-``u_accum.s11_word[2][0]``), against +14.8 ps in run r30. Flat timing of a
-top with a block on this library has read hold inside the block 4 to 6 ps
-worse than the block alone, which this margin does not cover in full, so
-the top's sign-off must time the macro flat with its SPEF.
+Inside the macro the hold slack at FF is +16.7 ps (run r34, from
+``u_apply.s1_basis_q[2]`` to ``u_ingress.s2_basis_q[2]``), against +5.4 ps
+in run r33. Flat timing of a top with a block on this library has read
+hold inside the block 4 to 6 ps worse than the block alone, which this
+margin covers.
 
 The views were written without the constraints' output load, since their
 output arcs are tables over the load that the top applies.
@@ -418,10 +416,9 @@ Views
 
 The views are made by ``make views`` and are written to the variant's
 ``views`` folder in the build. The views in the repository's ``views``
-folder were made from the routed database of run r33 (variant ``eco``: RTL
-of commit bfeb7d5 and flow of commit f18d484, built from an empty build
-folder in run r32, then the timing ECO of commit 2fb2a9b) with
-``flow/views.tcl``, and committed at f939bcf. The sign-off's rebuilt
+folder were made from the routed database of run r34 (variant ``eco``: RTL
+of commit dfe70d8 and the flow and timing ECO of commit cc9ec90, built from
+an empty build folder) with ``flow/views.tcl``, and committed at 0e8d47d. The sign-off's rebuilt
 check found them equal to the views that its build holds, and ``make
 view-compare`` passes on them.
 The macro is not signed off, so they are not a release.

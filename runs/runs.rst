@@ -43,6 +43,7 @@ r30    scan_out gate and clock reroute in ECO      sign-off        +36.7     0  
 r31    closing run of r30 from an empty folder     sign-off        +36.7     0         +14.8     0         0      11,581.6
 r32    repaired RTL, clean build (base and ECO)    sign-off        +34.4     0         +5.4      0         0      11,669.2
 r33    ECO merging gate clones (r32's base)        sign-off        +34.9     0         +5.4                0      11,669.0
+r34    reset queue RTL, clean build, ECO           sign-off        +17.4     0         +16.7     0         0      11,664.4
 =====  ==========================================  ==============  ========  ========  ========  ========  =====  ==============
 
 The records are ``r01_trial_synthesis.rst`` to ``r33_eco_gate_clones.rst`` (``r28_scan_out_gate.rst``
@@ -89,4 +90,8 @@ equal to r30's. r32 laid out the repaired RTL of bfeb7d5 from an empty
 folder with the flow and ECO of 505b8eb; its figures are its own
 sign-off's, and its global route reports no overflow. r33 is the ECO of
 2fb2a9b on r32's base database; its figures are its own sign-off's,
-which ``runs/signoff.csv`` holds.
+which ``runs/signoff.csv`` holds. r34 laid out the RTL of dfe70d8 from an empty
+folder with the flow of cc9ec90; its first ECO stopped on a register at 33
+loads, and the ECO of cc9ec90 was run again on the same base database. Its
+figures are its own sign-off's, which ``runs/signoff.csv`` holds, and its
+global route reports no overflow.

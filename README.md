@@ -13,90 +13,88 @@ status are reached over a byte-serial register ring on its own 125 MHz clock.
 
 ![Routed design, signal and clock wiring without the supply grid](doc/images/pimc_routed.png)
 
-The picture shows the routed layout of run r33 (variant `eco`, `make
+The picture shows the routed layout of run r34 (variant `eco`, `make
 picture-routed VARIANT=eco`), with the supply nets hidden. The three dark vertical strips
 are the M7 channels reserved for the SoC, over the accumulator pairs at the
 left and over the east weight bank. The four accumulator SRAMs stand in two
 stacked pairs at the top left, the two weight banks rise from the south
 edge, and the replica and mask SRAMs sit by the descriptor pins on the north
-edge. The placement density of run r32's base is in
+edge. The placement density of run r34's base is in
 `doc/images/pimc_placed.png` (`make picture`) and the static drop of each
-rail of r33 in `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`
+rail of r34 in `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`
 (`scripts/ir_map.tcl`, typical corner).
 
 ## Targets and results
 
-The RTL is frozen at commit bfeb7d5 (see Status). Unless a row says
-otherwise, the figures come from run r33, variant `eco`: run r32's base
-database (synthesis to GDS from an empty build folder with the RTL of
-bfeb7d5 and the flow of f18d484, `runs/r32_rtl_repairs.rst`) after the
-timing ECO of commit 2fb2a9b (`make eco-views VARIANT=eco ECO_FROM=base`),
-whose views are committed at f939bcf, then `RECORD=1 make signoff` on
-the same build at commit f939bcf (`runs/r33_eco_gate_clones.rst`).
-r33's verdict is SIGNOFF OPEN with 28 checks passed and all 15 own
-checks passing, and `runs/signoff.csv` holds its figures.
-Run r32, the first layout of the repaired RTL with the ECO of 505b8eb, had
-the same verdict and failed the own fanout check, which r33's ECO mends.
-Run r30, the release candidate of the RTL before the repairs, is described
-in `runs/r30_scan_out_gate_eco.rst`. Records are in `runs/`. The SRAMs
+The RTL is frozen at commit dfe70d8 (see Status). Unless a row says
+otherwise, the figures come from run r34, variant `eco`: synthesis to GDS
+from an empty build folder with the RTL of dfe70d8, then the timing ECO of
+commit cc9ec90 (`make eco-views VARIANT=eco ECO_FROM=base`), whose views
+are committed at 0e8d47d, then `RECORD=1 make signoff` on the same build
+at commit 0e8d47d (`runs/r34_desc_reset_queue.rst`). r34's verdict is
+SIGNOFF OPEN with 28 checks passed and all 15 own checks passing, and
+`runs/signoff.csv` holds its figures. Run r33, the candidate of the RTL
+of bfeb7d5, is described in `runs/r33_eco_gate_clones.rst`. Records are
+in `runs/`. The SRAMs
 have typical-only timing views, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +34.9 ps, both modes, extracted (`_124461__clone7` to `u_cmac.s1_a_im[8]` clone 1, a lane multiplier operand) | r33 |
-| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +5.4 ps (`u_accum.s12_total[2][1]` to the scan input of `u_accum.s11_word[2][0]`) | r33 |
+| Core clock at SS, setup | 941 ps, 28 ps uncertainty, 5% derates | sign-off setup slack +17.4 ps, both modes, extracted (`u_pack.s2_right[0][3]` clone 1 to `u_pack.s3_word[14]`, the weight conversion's packing) | r34 |
+| Hold at FF | met, 8 ps uncertainty | sign-off hold slack +16.7 ps (`u_apply.s1_basis_q[2]` to `u_ingress.s2_basis_q[2]`) | r34 |
 | Throughput | one element per cycle | 1.0 elements per cycle | bench `workload` |
 | Apply latency | constant, at most 8 cycles | 6 cycles | bench `workload` |
 | Solve time | at most 30,000 cycles after the last symbol-12 element | 24,423 cycles in the bench; 24,576, 16,327, 16,328 and 16,332 at 1 to 4 lanes in the solve unit bench, against 29,989 from start to done | bench `workload`, `tests/solve/run.sh` |
-| Size | about 50,000 cells, limit 100,000 | 71,009 synthesized, 82,134 routed (without fill and taps), `SOLVE_LANES` 1 | r33 |
-| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.4 x 270.0 um die (55,987 um2), 52.63% of the starting netlist | r32 |
-| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r33 |
-| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,173 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r33 |
-| SLVT share | at most 35% of cells | 12.55% (10,306 of 82,134) | r33 |
-| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 679.3 ps (s2), multiply-accumulate 737.9 ps (s3), conversion 765.1 ps (s2), reciprocal 480.4 ps (divisor), routed at SS | r33 |
-| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location and gate clones of the global route merged back in the ECO | r33 |
-| Clock tree | built; port registers near the mean arrival | `clk` skew 68.7 ps at SS and 43.0 ps at FF, routed (`clocks` step of the sign-off script); the sign-off's port budget and skew checks pass | r33 |
-| Clock slew | at most 0.32 ns | every clock pin within 0.32 ns at SS; the sign-off's clock check passes | r33 |
-| Slew, every net | at most 0.32 ns | 0 pins over at every corner, worst 0.282 ns at SS | r33 |
-| Static IR drop | at most 3% per rail | VDD 1.60% (11.2 mV), VSS 1.73% (12.1 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r33 |
-| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r33 |
-| Scan | full scan, separate chains per clock | 7 chains of 1,203 to 1,414 flops on `clk`, 1 of 211 on `clk_ring`; shift passes on the final netlist; `scan_out` held at 0 outside test mode | r33 |
-| Mutants | 26 of 30, 14 of 20 in control | one survivor in each set (29 of 30, 19 of 20), the same two as in r13, which change no output (test plan) | r33 |
-| Coverage | 90% of lines and branches | the sign-off's coverage group passes, lines 99.7% and branches 98.7% | r33 |
-| Gate-level bench | every run on the synthesized and final netlists | passes | r33 |
-| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit; r20 found that it fails once a clone feeds the next state of a cloned register, r23 that listing the unmatched registers as retimed does not help); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2, every output compared | r33, r20, r23 |
-| Power | for the IR analysis | 53.1 mW | r33 |
+| Size | about 50,000 cells, limit 100,000 | 70,637 synthesized, 82,208 routed (without fill and taps), `SOLVE_LANES` 1 | r34 |
+| Outline | 1.3:1 tall, 53% starting utilization, die at most 56,500 um2 | 207.2 x 270.0 um die (55,943 um2), 52.59% of the starting netlist | r34 |
+| Pin edges | `in_` west, `out_` east, `desc_` and `ring_` north | as specified (`check_floorplan.py`) | r34 |
+| M7 reservation | one third of the M7 tracks | three channels of 1,059 of 3,173 tracks, none blocked in the layout or the LEF (`check_routed.py`) | r34 |
+| SLVT share | at most 35% of cells | 13.04% (10,724 of 82,208) | r34 |
+| Pipeline stages | shallowest stage of each pipeline at least half the period | apply 595.8 ps (s1, to the weight SRAM address), multiply-accumulate 749.9 ps (s3), conversion 736.4 ps (s2), reciprocal 484.0 ps (divisor), routed at SS | r34 |
+| Datapath fanout | at most 32 loads after routing | largest 32, registers cloned by location and gate clones of the flow's repairs merged back in the ECO | r34 |
+| Clock tree | built; port registers near the mean arrival | `clk` skew 60.8 ps at SS and 41.3 ps at FF, routed (`clocks` step of the sign-off script); the sign-off's port budget and skew checks pass | r34 |
+| Clock slew | at most 0.32 ns | every clock pin within 0.32 ns at SS; the sign-off's clock check passes | r34 |
+| Slew, every net | at most 0.32 ns | 0 pins over at every corner, worst 0.284 ns at SS | r34 |
+| Static IR drop | at most 3% per rail | VDD 1.90% (13.3 mV), VSS 1.83% (12.8 mV) in the sign-off, fed at 20 bumps of 16 um per rail | r34 |
+| Routing, DRC, LVS | clean | no router violation; DRC passes (114 of 567 windows drawn); LVS passes (SRAMs by their LEF pins) | r34 |
+| Scan | full scan, separate chains per clock | 7 chains of 1,218 to 1,399 flops on `clk`, 1 of 211 on `clk_ring`; shift passes on the final netlist; `scan_out` held at 0 outside test mode | r34 |
+| Mutants | 26 of 30, 14 of 20 in control | one survivor in each set (29 of 30, 19 of 20), the same two as in r13, which change no output (test plan) | r34 |
+| Coverage | 90% of lines and branches | the sign-off's coverage group passes, lines 99.7% and branches 98.7% | r34 |
+| Gate-level bench | every run on the synthesized and final netlists | passes | r34 |
+| Equivalence | final netlist equals the RTL | final against synthesized netlist passes (`equiv`); RTL against final fails to match the cloned registers (`rtl`, listed as a tool limit; r20 found that it fails once a clone feeds the next state of a cloned register, r23 that listing the unmatched registers as retimed does not help); the lockstep run of the RTL against the final netlist passes with seeds 1 and 2, every output compared | r34, r20, r23 |
+| Power | for the IR analysis | 53.3 mW | r34 |
 
-Stage report of r33 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
+Stage report of r34 at SS (excerpt of `stage_report_routed.rpt`, hand-off):
 
 ```
-apply                s2           51    26   1120.0    679.3    134.1  u_apply.s2_last_slot$_DFFE_PP_/QN -> u_apply.s2_read_issued$_DFF_P__clone3/D
-multiply-accumulate  s1          333     0   1232.0    803.2     34.9  _124461__clone7/QN -> u_solve_ctrl.g_lane[0].u_backsub.u_cmac.s1_a_im[8]$_DFF_P__clone1/D
+apply                s1          124    38   1034.0    595.8    231.3  u_apply.s1_slot$_DFF_P_/QN -> u_wgt_ram1.u_macro/addr_in[6]  [ends at an SRAM input]
+conversion           s3           81    86   1275.0    829.0     17.4  u_solve_ctrl.u_pack.s2_right[0][3]$_DFFE_PP__clone1/QN -> u_solve_ctrl.u_pack.s3_word[14]$_DFFE_PP_/D
 Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
-  apply                s2           679.3 ps  ok
-  multiply-accumulate  s3           737.9 ps  ok
-  conversion           s2           765.1 ps  ok
-  reciprocal           divisor      480.4 ps  ok
+  apply                s1           595.8 ps  ok
+  multiply-accumulate  s3           749.9 ps  ok
+  conversion           s2           736.4 ps  ok
+  reciprocal           divisor      484.0 ps  ok
 ```
 
 ## Status
 
 The macro is not signed off, and release 1.0 is not made
-(`doc/release_notes.rst`; `signoff run --release` on r33's build at commit 470938b gave SIGNOFF
+(`doc/release_notes.rst`; `signoff run --release` on r34's build at commit RELEASE_COMMIT gave SIGNOFF
 FAIL, 29 passed, failed rtl, the one open item, with `record` passed, 18 of
-18 figures). The sign-off of run r33 gave
+18 figures). The sign-off of run r34 gave
 SIGNOFF OPEN with 28 checks passed:
 lock, rebuilt, placement, size, structure, design, grid, crossings,
 electrical, parasitics, slack, corners, LVS, coverage, bench, equiv, power,
 clocks, constrained, exceptions, sdc, macros, IR, routing, gatesim,
 mutants, DRC and goals. One is open:
 - rtl (open, with a reason that starts with 'tool:'): the check cannot
-  match the registers that cloning by location adds (760 registers of the
-  final netlist and 1,178 of the RTL without a partner in r33; 749 and
+  match the registers that cloning by location adds (763 registers of the
+  final netlist and 1,180 of the RTL without a partner in r34, 760 and
+  1,178 in r33; 749 and
   1,200 in r13, r18, r19 and r30), although the final netlist equals the
   synthesized one (`equiv`) and passes every bench run (`gatesim`). It was
   tried again with signoff 1.6d on runs r11 to r14, twice on r18, on r19,
-  in r23, in r25, in r27, in r30, r32 and r33 with the same result.
+  in r23, in r25, in r27, in r30, r32, r33 and r34 with the same result.
   Run r20 (`runs/r20_rtl_clones.rst`) judged r18's stage results and trial
   netlists with the check alone: it passes on the synthesized netlist,
   after the scan swap and after scan stitching, and fails as soon as a
@@ -109,52 +107,57 @@ mutants, DRC and goals. One is open:
   partner and the check failed as before, so the setting is not used. In its place the project's
   lockstep run (`tests/lockstep/run.sh`) drives the RTL and the final
   netlist alike and compares every output, `scan_out` included, in every
-  cycle; on r33's final netlist it passed with seed 1 (638,831 core and
+  cycle; on r34's final netlist it passed with seed 1 (638,831 core and
   75,143 ring cycles) and seed 2 (641,296 and 75,433), no difference.
 
-All 15 own checks of `scripts/signoff.sh` pass on r33: floorplan, routed
+All 15 own checks of `scripts/signoff.sh` pass on r34: floorplan, routed
 layout, fanout, SLVT, stage report, clock report, scan shift, four-state
 on the synthesized and on the final netlist, lockstep with two seeds, view
 comparison, parasitic comparison and hand-off. The view comparison judges
-every port, and its largest difference is 1.2 ps (`out_valid` late at SS, `out_prb[3]` late at FF). The top-level acceptance check of the abstract (`make
-abstract-check`, 4 threads, beside the sign-off) passed on r33's
+every port, and its largest difference is 1.2 ps (`out_y_i[4]` late at
+SS; 1.1 ps at FF). The top-level acceptance check of the abstract (`make
+abstract-check`, 4 threads, beside the sign-off) passed on r34's
 views: all 1,059 reserved M7 tracks free and routed straight across both
 instances without a violation, and 24 port paths per corner of the two
 instances timed with the late and early views, none negative, the least
-43.0 ps (`runs/r10_abstract_check.rst`, `runs/r33_eco_gate_clones.rst`).
+55.0 ps (`runs/r10_abstract_check.rst`, `runs/r34_desc_reset_queue.rst`).
 
-Run r33 is the timing ECO (`flow/eco.tcl`, `make eco`) of commit 2fb2a9b
-on r32's routed base database. It first merges back each gate that the
-global route's timing repair cloned behind a register, where the clone
-takes that register over 32 loads (two in r32, behind the lane
-multiplier's `s1_b_im[11]` and `s1_b_im[19]`, whose 33 loads failed r32's
-fanout check). It then repairs transitions, puts an AND with `test_mode`
+Run r34's released database is the timing ECO (`flow/eco.tcl`, `make
+eco`) of commit cc9ec90 on the base flow's routed database. It first
+merges back each gate that the flow's timing repairs cloned behind a
+register, where the clone takes that register over 32 loads (three behind
+the lane multiplier's `s1_b_im[15]` in r34, 35 loads; inputs that commute
+are compared as sets, since the repair had swapped the pins of one
+clone's twin). It then repairs transitions, puts an AND with `test_mode`
 between each chain's last flop and the buffer at its `scan_out` pin, so
 that `scan_out` is 0 outside test mode as the RTL ties it (run r27), puts
-a buffer at the pin of the five outputs whose drivers stood 42 to 50 um
+a buffer at the pin of the 21 outputs whose drivers stood over 20 um
 inside, repairs setup and hold with margins of 25 ps and 15 ps without
 gate cloning, and reroutes the changed nets and every clock net
 (34 minutes of detailed route). A reroute of the changed nets alone does
 not converge here (r21: 523 violations, every one a clock net's double
-spacing). Hold at FF is +5.4 ps, which lies within the 4 to 6 ps by
-which hold inside a block has read worse in flat top-level timing on
-this library, so the top level must time hold at that endpoint. `make signoff` builds variant `base`, the ECO and its views
+spacing). `make signoff` builds variant `base`, the ECO and its views
 (`make eco-views`), and judges `eco`.
 
-RTL freeze is declared at commit bfeb7d5: the RTL (`rtl/`) and
+RTL freeze is declared at commit dfe70d8: the RTL (`rtl/`) and
 `design.json` have not changed since, and later changes need a reason from
-a report, a review or a failing test. Its changes against the freeze of
-5d80254 mend four faults, each shown by a bench test that fails on the
-RTL of 5d80254: a ring read is taken from one value of its register
-(bytes 3 to 5 held from byte 2), a solve whose `done` comes in the cycle
-in which the toggling element is in s1 is switched in, `SOLVE_CYCLES`
-restarts only while no solve runs, and a `COMMIT` of a parity whose words
-were lost to a cut command or a core reset is refused (`DESC_ERROR`,
-`MASK_NOT_LOADED` at the slot's solve point). The bench, the unit benches
-and the sign-off groups design, bench, coverage and mutants pass on it.
+a report, a review or a failing test. Its change against the freeze of
+bfeb7d5 writes the descriptor words that the port has taken when a core
+reset falls: the queue and command are cleared at the reset's third edge,
+after those words reach their macros, where before a word waiting for an
+element's read, and any word behind it, was dropped with no mark. The
+new phase of bench run reset_in_mask fails on the RTL of bfeb7d5 (960
+output checks, PRBs 96 to 105, with either of its two resets alone) and
+passes now. The freeze of bfeb7d5 had mended four faults of 5d80254 (a
+torn ring read, a solve done at the toggle, `SOLVE_CYCLES` restarted
+during a solve, and a `COMMIT` of a parity whose words were lost), each
+with its bench test (`runs/r32_rtl_repairs.rst`). The bench, the unit
+benches and the sign-off groups design, bench, coverage and mutants pass
+on it.
 
-`make ci` passed in a fresh clone with an empty home at commit 2fb2a9b
-in 13 minutes at low priority beside the views of r33 (at commit e296536
+`make ci` passed in a fresh clone with an empty home at commit CI_COMMIT
+in CI_MINUTES minutes at low priority beside the sign-off of r34 (at commit 2fb2a9b in 13
+minutes beside the views of r33; at commit e296536
 in 12 minutes beside a release run; at commit a1dfc5e in 11 minutes with
 nothing else running; at commit 73ffb08, which holds the ECO stage, in
 about 26 minutes beside the ECO's detailed route). Its eleven steps: lock (nothing to compare in the clone),
@@ -164,13 +167,18 @@ flow through global placement with the floorplan and placed-design checks,
 the lockstep run on the synthesized netlist (the error-flag phase
 included), and `signoff run --early`.
 
-Closed in run r33 (`runs/r33_eco_gate_clones.rst`):
+Closed in run r34 (`runs/r34_desc_reset_queue.rst`):
+- descriptor words taken by the port but not yet written when `rst_n`
+  fell were lost with no mark, and a later `COMMIT` loaded the slot with
+  an earlier slot's words; they are now written during the reset.
+
+Closed in run r33 (`runs/r33_eco_gate_clones.rst`) and kept in r34:
 - r32's miss of the datapath fanout limit (two registers at 33 loads after
   the global route's gate cloning), by merging such clones back in the
   ECO.
 
-Closed in run r32 (`runs/r32_rtl_repairs.rst`) and kept in r33:
-- the four RTL faults above, laid out from an empty build folder.
+Closed in run r32 (`runs/r32_rtl_repairs.rst`) and kept since:
+- the four RTL faults of 5d80254, laid out from an empty build folder.
 
 Closed in run r30 (`runs/r30_scan_out_gate_eco.rst`):
 - the four-state run's miss on the final netlist (run r27): `scan_out` is
@@ -192,7 +200,8 @@ Closed in run r19 (`runs/r19_timing_eco.rst`):
 
 Closed in run r18 (`runs/r18_tree_in_flow.rst`):
 - the static drop on VSS, 1.95% against 2.43% in r13 (1.95% in r19 and
-  r30, 1.73% in r33, at 109.1, 73.4 um). In r18 to r30 the worst point lay
+  r30, 1.73% in r33, at 109.1, 73.4 um; 1.83% in r34, at 109.0, 96.1 um).
+  In r18 to r30 the worst point lay
   in the gap between `u_acc_ram3` and `u_wgt_ram0`, and the cause of the
   fall was not traced.
 
@@ -221,31 +230,34 @@ M8/M9 grid ECO; the stacked SRAM gap.
 
 Open:
 - the rtl check's matching of cloned registers (tool limit, above);
-- `clk` skew is 68.7 ps routed at SS in r33 (r32 68.7, r30 93.9, r18
+- setup at SS is met by 17.4 ps in r34, half of r33's 34.9 ps, at the
+  packing stage of the weight conversion (`u_pack.s2_right[0][3]` clone
+  to `u_pack.s3_word[14]`); the path was not examined further;
+- `clk` skew is 60.8 ps routed at SS in r34 (r33 and r32 68.7, r30 93.9, r18
   93.7, r13 94.9, r12 75.3, r11 55.3). The same tree scripts gave less
   skew on the netlist of the repaired RTL than on r18's, and the cause
   was not read from the paths. Four attempts on the tree are recorded
   (r13, r15, r16, r17, taken into the flow as r18);
 - the flow's placement leaves some output buffers far from their pins
-  (five of them 42 to 50 um inside in r32's base); the ECO mends this
-  after routing;
+  (21 of them over 20 um inside in r34's base, one 128 um); the ECO
+  mends this after routing;
 - an ECO that reroutes only the changed nets does not converge here: run
   r21 (`runs/r21_eco_changed_nets.rst`) read its 523 router violations,
   all of them the clock nets' non-default rule (double spacing on M1 and
   M2) against rails and neighbours, on clock nets that keep their wires;
   the ECO therefore frees every clock net's wires as well (r26, r30, r32,
-  r33);
-- the `scan_out` gate is made by the ECO, not by scan stitching; r32's
-  base build kept the flow of f18d484 unchanged, and the gate's place in a
-  later base build is `flow/scan_stitch.tcl`, where the pin buffers are
-  made;
-- the base flow's global route repairs timing with gate cloning, which
-  can take a register over 32 loads (two in r32); the ECO merges such
-  clones back, and a later base build could run that repair without gate
-  cloning instead;
-- hold at FF is +5.4 ps in r33 (+5.4 ps in r32, +14.8 ps in r30): the
-  ECO repairs hold with a 15 ps margin before it reroutes the clock nets,
-  and the reroute takes slack from the tightest endpoints;
+  r33, r34);
+- the `scan_out` gate is made by the ECO, not by scan stitching; r34's
+  base build kept the flow unchanged, and the gate's place in a later base
+  build is `flow/scan_stitch.tcl`, where the pin buffers are made;
+- the base flow's timing repairs after the tree and at the global route
+  clone gates, which can take a register over 32 loads (two in r32, one
+  at 35 in r34); the ECO merges such clones back, and a later base build
+  could run those repairs without gate cloning instead;
+- hold at FF is +16.7 ps in r34 but was +5.4 ps in r33 and r32 (+14.8 ps
+  in r30): the ECO repairs hold with a 15 ps margin before it reroutes the
+  clock nets, and the reroute took about 10 ps from the tightest endpoint
+  in r33 and nothing in r34; no hold repair after the reroute was tried;
 - the Liberty views are written with the functional constraints, where
   `scan_out` is now constant, so they give `scan_out` no arc, and no view
   is written in shift mode: the top times the scan ports in shift from the
@@ -253,7 +265,8 @@ Open:
   mode);
 - the descriptor inputs carry two hold cells each (about 220 ps at SS),
   added by the tree step's hold repair behind the delayed macro branch of
-  `clk`; the top's setup slack at these ports is 137.6 ps at SS (r33);
+  `clk`; the top's setup slack at these ports is 105.1 ps at SS (r34,
+  137.6 ps in r33);
 - the review findings S2 and S3 are settled by stating the behaviour in the
   interface document, and their recommended RTL fixes are open; S1 and S4
   are settled in the specification without an RTL change;
@@ -368,5 +381,5 @@ folder.
 | `flow/` | flow settings and hooks, floorplan generator |
 | `scripts/` | the project's own checks, reports and generators, CI and sign-off drivers |
 | `signoff/` | sign-off configuration, the specification's limits, bump feed points, pending list |
-| `views/` | LEF abstract and Liberty views of the last closing run's database (r33), generated by `flow/views.tcl` |
+| `views/` | LEF abstract and Liberty views of the last closing run's database (r34), generated by `flow/views.tcl` |
 | `runs/` | table of runs and a record of each run that decided something |
