@@ -143,6 +143,14 @@ negative. The lockstep run passed with seeds 1 and 2 (638,831 and
 ``scripts/ir_map.tcl`` (typical corner) and the routed picture were made
 again and committed with the figures.
 
+``signoff run signoff/pimc.toml -j 8 -D variant=eco --release`` with an
+output folder of its own, on the same build at commit b9e883f: SIGNOFF
+FAIL, 29 passed, failed ``rtl`` (the open tool row, which the release bars
+do not accept), not applicable frozen, antenna, levels and faults;
+``record`` passed, 18 of 18 figures within their tolerance. It took 31
+minutes. ``make ci`` passed in a fresh clone with an empty home at commit
+9020191 in 15 minutes beside it.
+
 4. Decision
 ===========
 

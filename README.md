@@ -79,7 +79,7 @@ Shallowest register-to-register stage of each pipeline (at least 470.5 ps):
 ## Status
 
 The macro is not signed off, and release 1.0 is not made
-(`doc/release_notes.rst`; `signoff run --release` on r34's build at commit RELEASE_COMMIT gave SIGNOFF
+(`doc/release_notes.rst`; `signoff run --release` on r34's build at commit b9e883f gave SIGNOFF
 FAIL, 29 passed, failed rtl, the one open item, with `record` passed, 18 of
 18 figures). The sign-off of run r34 gave
 SIGNOFF OPEN with 28 checks passed:
@@ -155,8 +155,8 @@ with its bench test (`runs/r32_rtl_repairs.rst`). The bench, the unit
 benches and the sign-off groups design, bench, coverage and mutants pass
 on it.
 
-`make ci` passed in a fresh clone with an empty home at commit CI_COMMIT
-in CI_MINUTES minutes at low priority beside the sign-off of r34 (at commit 2fb2a9b in 13
+`make ci` passed in a fresh clone with an empty home at commit 9020191
+in 15 minutes at low priority beside r34's release run (at commit 2fb2a9b in 13
 minutes beside the views of r33; at commit e296536
 in 12 minutes beside a release run; at commit a1dfc5e in 11 minutes with
 nothing else running; at commit 73ffb08, which holds the ECO stage, in
@@ -325,7 +325,7 @@ Each of these was seen to fail on a bad input.
 |---|---|---|
 | `scripts/check_floorplan.py` | utilization, outline, keep-outs, pin sides, macro orientation, chains, routing layers, M7 channels on the placed design | pin sides swapped in a copy of `flow/config.mk` (`in_*` east, `out_*` west) |
 | `scripts/check_routed.py` | M7 channels in the routed layout and its LEF abstract, no signal above M7, abstract pins and supplies, utilization and outline | an M7 wire and an M7 obstruction inside a channel, a supply pin without M9, a missing file |
-| `scripts/check_fanout.py` | datapath registers drive at most 32 loads, counted through buffers and inverters | the design without cloning (325 registers above 32); r32's final database (two registers at 33, behind gates cloned by the global route's repair) |
+| `scripts/check_fanout.py` | datapath registers drive at most 32 loads, counted through buffers and inverters | the design without cloning (325 registers above 32); r32's final database (two registers at 33, behind gates cloned by the global route's repair); r34's base final database (one register at 35) |
 | `scripts/check_slvt.py` | SLVT share at most 35% | a bad input when the check was added (commit 27aed2a) |
 | `scripts/stage_report.py` | worst path of every apply and solve stage at SS, SRAM inputs as stage ends and paths from SRAM outputs aside (such a stage is judged by its worst path from registers); each pipeline's shallowest stage at least half the period | `tests/cases/stage_table_short.txt` (a stage that only copies a register), a run without the required SPEF, a SPEF cut to 60% of its nets |
 | `scripts/clock_report.tcl` | insertion delay and skew per clock and clock gate, transition of every clock net | a database without a clock tree |
