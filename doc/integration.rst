@@ -111,11 +111,12 @@ VSS   10.9         1.56      ``clkbuf_1_1_0__062490_`` at (109.0, 96.1) um,
 The sign-off's analysis of the routed design of run r34, with the
 workload's activity at the same feed points, read 1.90% on VDD (13.3 mV)
 and 1.83% on VSS (12.8 mV), both at ``clk`` tree buffers at (109.0, 96.4)
-um, west of ``u_wgt_ram0``, against 1.60% and 1.73% in run r33. That is the
+and (109.0, 96.1) um, west of ``u_wgt_ram0``, against 1.60% and 1.73% in
+run r33. That is the
 macro's own share of the supply budget. The requirement's 3% per rail
 covers the drops of all levels together, since they add, so the SoC's grid
 and bumps down to the macro's M9 straps may drop at most the remaining
-1.1% of VDD and 1.1% of VSS at this macro. In run r13 the
+1.1% of VDD and 1.2% of VSS at this macro. In run r13 the
 sign-off read 2.43% on VSS, at a cluster of ``clk`` tree buffers in the gap
 between ``u_acc_ram3`` and ``u_wgt_ram0``. From r18 on the worst points lie
 in or near that gap at lower drops, and the cause of the fall was not
