@@ -86,6 +86,7 @@ module pimc #(
   logic         s1_slot_toggle;
   logic         out_valid_q;
 
+  logic         ring_running;
   logic         apply_enable;
   logic         solve_enable;
   logic [23:0]  load_basis;
@@ -263,6 +264,7 @@ module pimc #(
   pimc_desc u_desc (
     .clk             (clk),
     .rst_sync_n      (core_rst_sync_n),
+    .ring_running    (ring_running),
     .desc_valid      (desc_valid),
     .desc_data       (desc_data),
     .desc_ready_q    (desc_ready_q),
@@ -526,6 +528,7 @@ module pimc #(
     .cfg_control       (cfg_control),
     .cfg_load_basis    (cfg_load_basis),
     .cfg_load_replica  (cfg_load_replica),
+    .ring_running      (ring_running),
     .apply_enable      (apply_enable),
     .solve_enable      (solve_enable),
     .load_basis        (load_basis),

@@ -5,6 +5,7 @@
 module pimc_desc (
   input  logic         clk,
   input  logic         rst_sync_n,
+  input  logic         ring_running,
 
   input  logic         desc_valid,
   input  logic [63:0]  desc_data,
@@ -244,7 +245,12 @@ module pimc_desc (
 
   // A parity whose commands lost words since its last COMMIT is marked
   // lost, and its next COMMIT is refused. Words dropped after a core
-  // reset belong to a command of either parity.
+  // reset belong to a command of either parity. A core reset alone keeps
+  // the lost marks, so that no number of core resets can forget a loss,
+  // and a word decoded during a reset still sets them. A COMMIT decoded
+  // during a reset leaves them as they are, because its refusal is not
+  // flagged. Only a reset of both domains at once clears them, as at
+  // power-up: ring_running is the ring's reset, synchronized to clk.
   logic [1:0] lost;
   logic [1:0] lost_set;
   logic [1:0] lost_now;
@@ -266,9 +272,9 @@ module pimc_desc (
                            | (s1_valid & s1_slot_toggle & (s1_slot != 1'(p)));
 
     always_ff @(posedge clk) begin
-      if (!rst_sync_n) begin
+      if (!rst_sync_n && !ring_running) begin
         lost[p] <= 1'b0;
-      end else if (commit_taken[p]) begin
+      end else if (commit_taken[p] && rst_sync_n) begin
         lost[p] <= 1'b0;
       end else if (lost_set[p]) begin
         lost[p] <= 1'b1;

@@ -21,6 +21,8 @@ module pimc_ring_port (
   input  logic [23:0] cfg_load_basis,
   input  logic [23:0] cfg_load_replica,
 
+  output logic        ring_running,
+
   output logic        apply_enable,
   output logic        solve_enable,
   output logic [23:0] load_basis,
@@ -40,7 +42,6 @@ module pimc_ring_port (
   // ============================================================
 
   logic ack_seen;
-  logic ring_running;
   logic link_ok;
 
   pimc_sync #(
