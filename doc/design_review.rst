@@ -160,9 +160,11 @@ test plan in the specification.
        ``MASK`` or ``REPLICA`` write, by reset and at slot end. A lost mark
        per parity, set when a command's words are cut, rejected or dropped
        after a core reset, has the next ``COMMIT`` of that parity rejected
-       with ``DESC_ERROR``. A slot not loaded at its first element counts
-       as gated and is not solved (``MASK_NOT_LOADED``). Words taken by the
-       port before ``rst_n`` falls are still written during the reset.
+       with ``DESC_ERROR``. Lost marks are kept through a core reset alone
+       and cleared only by a reset of both domains. A slot not loaded at
+       its first element counts as gated and is not solved
+       (``MASK_NOT_LOADED``). Words taken by the port before ``rst_n``
+       falls are still written during the reset.
      - descriptors, reset_core, reset_in_mask
    * - C2
      - serious

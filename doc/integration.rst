@@ -180,10 +180,11 @@ during the reset, so a source that does not see the reset loses none of
 them. A reload must begin with its first header. Payload words sent after
 the reset ahead of a header are dropped with ``DESC_ERROR`` and set the lost
 marks of both parities, and the next ``COMMIT`` of each parity is then
-rejected, so that its slot is not solved. A second core reset before that
-``COMMIT`` clears the lost marks again, so a ``COMMIT`` after it sets the
-loaded mark of a load that lacks the dropped words. Only ``DESC_ERROR``
-shows this, and only if the flag reached the ring before the second reset.
+rejected, so that its slot is not solved. The lost marks are kept through
+any number of core resets, and only a reset of both domains clears them.
+At power-up both resets must therefore be low together for at least 32 ns
+while ``clk`` runs. A ring reset that overlaps a core reset clears them as
+well.
 
 Port timing
 ===========

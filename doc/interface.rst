@@ -89,7 +89,9 @@ least a setup time before a rising edge of its clock, the first two rising
 edges from then on still act as reset, and the third is the first at which
 the domain works. A reset input that rises close to an edge can add one more
 edge. In ``test_mode`` the synchronizers pass the reset pins straight
-through.
+through. At power-up both resets must be low together for at least 32 ns
+while ``clk`` runs, because only a reset of both domains clears the lost
+marks (Command rules).
 
 The edges at which the core is still in reset drop every element and take
 no descriptor word. Words that the port took before ``rst_n`` fell are still
@@ -114,7 +116,8 @@ weight banks                contents kept, both banks marked not ready, outputs 
 solve                       abandoned with no flag
 accumulator words           contents kept, unusable until a slot whose symbol 0 is taken whole
 slot in use                 none
-loaded and lost marks       all clear
+loaded marks                clear
+lost marks                  kept, cleared only if the ring is reset at the same time
 descriptor words            those taken before the reset written, then the command discarded
                             with a held replica half, payload words dropped until the next
                             header, each with ``DESC_ERROR`` and setting the lost marks of both
@@ -373,7 +376,8 @@ header before the count is reached                     ``DESC_ERROR``, lost mark
 payload word after its parity has become the slot      ``DESC_ERROR``, dropped, command closed, lost mark of its parity
 in use                                                 set
 words taken but not decoded when ``rst_n`` falls       decoded as above and written by the third edge after the fall,
-                                                       but no loaded mark, lost mark or flag is kept
+                                                       lost marks set as above, but no loaded mark or flag kept, and a
+                                                       ``COMMIT`` among them leaves the lost marks unchanged
 payload words after a core reset                       each dropped with ``DESC_ERROR`` until the next header, lost
                                                        marks of both parities set
 =====================================================  ===================================================================
@@ -386,7 +390,11 @@ usual, with no ``DESC_ERROR`` for the cut command.
 
 A slot toggle away from parity p clears the loaded mark of p, and a core
 reset clears both. A lost mark is cleared by a ``COMMIT`` of its parity that
-is not for the slot in use, and by a core reset. The loaded mark of a slot's
+is not for the slot in use and is decoded outside a core reset, and at an
+edge at which the core is in reset and the ring reset, which reaches the
+core through a two-stage synchronizer, is too. A core reset alone keeps it, so
+after any number of core resets the next ``COMMIT`` of a parity whose words
+were lost is rejected. The loaded mark of a slot's
 parity is read at the slot's first element, which is its toggle or the first
 valid element after a core reset. If it is clear, every PRB-symbol of the
 slot counts as gated, the slot is not solved, and ``MASK_NOT_LOADED`` is set

@@ -70,11 +70,13 @@ register, so they fall the moment the reset pin falls. The effect of each
 reset alone, as seen at the ports and registers, is given in the interface
 document. Inside the macro it follows from three rules:
 
-* The core reset clears the core's control state (loaded and lost marks,
+* The core reset clears the core's control state (loaded marks,
   slot in use, ready marks, ``weights_on``, order tracking, the solve, the
   descriptor decoder and the core end of the crossing). The descriptor
   queue and command are cleared at the third edge of the reset, after the
-  words already taken are written. SRAM contents are never cleared.
+  words already taken are written. SRAM contents are never cleared. The
+  lost marks are kept through a core reset alone and cleared at an edge at
+  which the ring's reset, synchronized to ``clk``, is asserted as well.
 * The ring reset clears the ring node, its registers and the ring end of the
   crossing.
 * Each end of the crossing is also reset by the other domain's synchronized
@@ -755,7 +757,12 @@ reset_in_mask         A load of parity 1 cut after its ``MASK`` header and 40 ma
                       last word of symbol 2 while an element reads a new mask word, and one
                       after the last word of symbol 11 is taken behind a word that waits in
                       the same way. The source goes on, and the weights of the next slot show
-                      that both words were written.
+                      that both words were written. Then, twice, a core reset cuts such a load
+                      before the last word of symbol 2, the source offers that word, and
+                      ``rst_n`` falls again 200 ps or two cycles and 200 ps after the edge that
+                      takes it. Each ``COMMIT`` is rejected with ``DESC_ERROR``, the slot of
+                      parity 1 raises ``MASK_NOT_LOADED`` and is not solved, and the next
+                      slot's outputs equal its inputs. A whole load then solves the slot.
 ====================  ==========================================================================
 
 The other checks are given below.

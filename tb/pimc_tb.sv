@@ -2189,6 +2189,148 @@ module pimc_tb;
   endtask
 
   // ============================================================
+  // Run: reset_in_mask, words lost across two core resets
+  // ============================================================
+  // Parity 1 holds the masks of slot A, which was solved, while slot C
+  // is loaded one MASK command a symbol and a slot of parity 0 is in
+  // use. A core reset cuts the command of symbol 2 before its last word,
+  // which the source then offers as if nothing happened, so the word is
+  // dropped. rst_n falls again 200 ps after the edge that takes it, so
+  // the word is decoded in the second reset. For slot E rst_n falls two
+  // cycles and 200 ps after that edge, so the word is decoded first.
+  // Both losses must outlive the second reset, so both COMMITs are
+  // refused, slots C and E are not solved, and slots D and F are cleaned
+  // with no weights. A whole load then solves slot G, and slot H is
+  // cleaned with its weights. Slot A's classes differ from C's in PRBs
+  // 96 to 105 of symbol 2.
+  localparam int  LOST_IN_RESET_EDGES     = 0;
+  localparam int  LOST_BEFORE_RESET_EDGES = 2;
+  localparam real LOST_RESET_OFFSET_NS    = 0.2;
+
+  // rst_n falls 200 ps after the edge that takes the word, or after
+  // that many edges more
+  task automatic word_then_reset(bit [63:0] word, int edges);
+    longint transfers_before;
+    int     waited;
+    transfers_before = desc_transfers;
+    @(negedge clk);
+    desc_valid = 1'b1;
+    desc_data  = word;
+    waited     = 0;
+    do begin
+      @(posedge clk);
+      #(LOST_RESET_OFFSET_NS);
+      waited++;
+    end while (desc_transfers == transfers_before && waited < 20);
+    desc_valid = 1'b0;
+    if (desc_transfers == transfers_before) fail("stimulus: descriptor word after the core reset not taken");
+    if (edges > 0) begin
+      repeat (edges) @(posedge clk);
+      #(LOST_RESET_OFFSET_NS);
+    end
+    reset_after_edge();
+  endtask
+
+  task automatic load_across_resets(slot_plan plan, slot_plan plan_next, int edges, string slot, string next_slot);
+    int ignore;
+
+    // symbols 0 to 2 but the last word
+    desc_start();
+    queue_mask_words(plan, 0, 0, QUEUE_GROUPS - 1);
+    queue_mask_words(plan, 1, 0, QUEUE_GROUPS - 1);
+    queue_mask_words(plan, 2, 0, QUEUE_GROUPS - 2);
+    #(period_ns * 0.25);
+    reset_after_edge();
+
+    // the last word of symbol 2 and the second reset
+    word_then_reset({32'b0, plan.mask_word(2, QUEUE_GROUPS - 1)}, edges);
+
+    // the rest of the load
+    desc_start();
+    for (int s = 3; s < SYMBOLS; s++) queue_mask_words(plan, s, 0, QUEUE_GROUPS - 1);
+    load_replicas(plan, 1);
+
+    // A word dropped before the second reset may or may not have had its
+    // DESC_ERROR carried to STATUS, so that flag is cleared unchecked.
+    ignore = (edges > 0) ? FLAG_DESC_ERROR : 0;
+    expect_status(0, {"before the COMMIT of slot ", slot}, ignore);
+    desc_put(header(OPCODE_COMMIT, 1, 0, 0));
+    expect_status(FLAG_DESC_ERROR, {"after the COMMIT of slot ", slot});
+    ring_expect(REG_SOLVE_CYCLES, 32'h0, {"SOLVE_CYCLES after the load of slot ", slot});
+
+    // slot of parity 1, not loaded
+    drive_symbol(plan, 1, 0);
+    drive_element(plan, 1, 12, CHAINS - 1, PRBS - 1, TONES - 1, stream_tag);
+    drive_idle(SYMBOL_GAP);
+    expect_status(FLAG_ORDER_ERROR | FLAG_MASK_NOT_LOADED, {"at the solve point of slot ", slot});
+    wait_next_slot();
+
+    // next slot with no weights
+    drive_chains(plan_next, 0, 0, 0, 0);
+    expect_status(FLAG_ORDER_ERROR, {"in slot ", next_slot});
+    ring_expect(REG_SOLVE_CYCLES, 32'h0, {"SOLVE_CYCLES in slot ", next_slot});
+    ring_expect(REG_SLOT_COUNT, 32'h1, {"SLOT_COUNT in slot ", next_slot});
+  endtask
+
+  task automatic run_lost_across_resets();
+    slot_plan  plan_a;
+    slot_plan  plan_b;
+    slot_plan  plan_c;
+    slot_plan  plan_h;
+    bit [31:0] cycles_a;
+    bit [31:0] cycles_g;
+    longint    earliest_write;
+    longint    latest_write;
+    load_set(0, "reset_in_mask_n");
+    plan_a = new(1103, 0);
+    plan_b = new(1101, 0);
+    plan_c = new(1102, PROFILE_PRB105);
+    plan_h = new(1104, 0);
+    for (int p = 96; p < PRBS; p++) begin
+      if (plan_a.mask_class(2, p) == plan_c.mask_class(2, p))
+        fail($sformatf("stimulus: slots A and C share the class of PRB %0d in symbol 2", p));
+    end
+    start_up();
+    load_slot(plan_a, 1);
+    ring_settle();
+
+    // slot A of parity 1, solved
+    stream_tag = TAG_NONE;
+    drive_symbol(plan_a, 1, 0);
+    drive_element(plan_a, 1, 12, CHAINS - 1, PRBS - 1, TONES - 1, stream_tag);
+    drive_idle(SYMBOL_GAP);
+    await_solve_cycles(32'h0, last_symbol12_cycle + NEXT_SLOT_GAP - 1, cycles_a, earliest_write, latest_write);
+    expect_status(FLAG_ORDER_ERROR, "after the solve of slot A", FLAG_PIVOT_FLOOR | FLAG_WEIGHT_CLAMP);
+    wait_next_slot();
+
+    // slot B with A's weights, not checked
+    stream_tag = TAG_SKIP;
+    drive_chains(plan_b, 0, 0, 0, 0);
+    expect_status(FLAG_ORDER_ERROR, "in slot B");
+
+    // slots C and E not loaded
+    stream_tag = TAG_NONE;
+    load_across_resets(plan_c, plan_b, LOST_IN_RESET_EDGES, "C", "D");
+    load_across_resets(plan_c, plan_b, LOST_BEFORE_RESET_EDGES, "E", "F");
+
+    // whole load of parity 1
+    load_slot(plan_c, 1);
+    expect_status(0, "after a whole load of parity 1");
+
+    // slot G, solved
+    drive_slot(plan_c, 1, QUEUE_SLOT);
+    await_solve_cycles(32'h0, last_symbol12_cycle + NEXT_SLOT_GAP - 1, cycles_g, earliest_write, latest_write);
+    expect_status(solve_flags(0) | FLAG_ORDER_ERROR, "after the solve of slot G");
+    ring_expect(REG_SLOT_COUNT, 32'h2, "SLOT_COUNT in slot G");
+    wait_next_slot();
+
+    // slot H with G's weights
+    stream_tag = 0;
+    drive_symbol(plan_h, 0, 0);
+    expect_status(FLAG_ORDER_ERROR, "in slot H");
+  endtask
+
+  // ============================================================
   // Main
   // ============================================================
   initial begin
@@ -2222,6 +2364,7 @@ module pimc_tb;
       "reset_in_mask": begin
         run_reset_in_mask();
         run_reset_in_queue();
+        run_lost_across_resets();
       end
       default: fail({"unknown test ", test_name});
     endcase

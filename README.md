@@ -291,11 +291,6 @@ Open:
   parities, because their parity is not known after the reset, so the
   next `COMMIT` of the other parity is refused as well, even after a
   whole load;
-- a second core reset before that `COMMIT` clears the lost marks, so the
-  load is then taken without the dropped words, with `DESC_ERROR` as the
-  only sign (integration notes); the marks have no reset of their own
-  that could keep them through a core reset and still clear them at
-  power-up;
 - the bench tests of the solve end at the toggle and of `SOLVE_CYCLES`
   during a solve (run solve_end) are calibrated for one lane, the default
   build; the rule at two to four lanes is stated from the RTL's `done`
