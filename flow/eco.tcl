@@ -457,15 +457,20 @@ global_connect
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # Should the router still find a pin without an access point, that pin's
-# net loses its wires as well and the route runs again, at most three times
+# net loses its wires as well and the route runs again, at most three times.
+# The error itself carries only its code (DRT-1231), so the pin is read
+# from the router's messages, which are copied into a string as they print
 set attempt 0
 while { 1 } {
   incr attempt
-  if { ![catch { detailed_route -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1 \
-                   -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt } message] } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1 \
+                        -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
     break
   }
-  if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin] } {
+  if { $attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin] } {
     error "eco: detailed route stopped (attempt $attempt): $message"
   }
   set iterm [$block findITerm $pin]
