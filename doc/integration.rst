@@ -425,6 +425,14 @@ check found them equal to the views that its build holds, and ``make
 view-compare`` passes on them.
 The macro is not signed off, so they are not a release.
 
+These views come from the RTL of dfe70d8, which clears the lost marks of
+the descriptor port at every core reset. On that layout a second core
+reset before the rejected ``COMMIT`` clears them, and a ``COMMIT`` after it
+sets the loaded mark of a load that lacks the words dropped after the
+first reset, with ``DESC_ERROR`` as the only sign if it reached the ring
+before the second reset. The RTL freeze of 42fb46b keeps the marks as
+given in Clocks and resets, and has no signed-off layout yet.
+
 ================  ======================  ==================================================
 View              File                    Content
 ================  ======================  ==================================================

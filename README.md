@@ -26,8 +26,13 @@ rail of r34 in `doc/images/ir_vdd.png` and `doc/images/ir_vss.png`
 
 ## Targets and results
 
-The RTL is frozen at commit dfe70d8 (see Status). Unless a row says
-otherwise, the figures come from run r34, variant `eco`: synthesis to GDS
+The RTL is frozen at commit 42fb46b (see Status), and that RTL has no
+signed-off layout yet. Run r35 laid it out from an empty build folder, and
+the timing ECO's detailed route ended with 72 violations, so r35 has no
+sign-off and no views (`runs/r35_lost_marks_kept.rst`). The layout, the
+views in `views/` and the figures below are therefore those of the
+previous freeze, dfe70d8, which lacks the lost-mark repair of 42fb46b.
+Unless a row says otherwise, the figures come from run r34, variant `eco`: synthesis to GDS
 from an empty build folder with the RTL of dfe70d8, then the timing ECO of
 commit cc9ec90 (`make eco-views VARIANT=eco ECO_FROM=base`), whose views
 are committed at 0e8d47d, then `RECORD=1 make signoff` on the same build
@@ -139,21 +144,20 @@ not converge here (r21: 523 violations, every one a clock net's double
 spacing). `make signoff` builds variant `base`, the ECO and its views
 (`make eco-views`), and judges `eco`.
 
-RTL freeze is declared at commit dfe70d8: the RTL (`rtl/`) and
+RTL freeze is declared at commit 42fb46b: the RTL (`rtl/`) and
 `design.json` have not changed since, and later changes need a reason from
 a report, a review or a failing test. Its change against the freeze of
-bfeb7d5 writes the descriptor words that the port has taken when a core
-reset falls: the queue and command are cleared at the reset's third edge,
-after those words reach their macros, where before a word waiting for an
-element's read, and any word behind it, was dropped with no mark. The
-new phase of bench run reset_in_mask fails on the RTL of bfeb7d5 (960
-output checks, PRBs 96 to 105, with either of its two resets alone) and
-passes now. The freeze of bfeb7d5 had mended four faults of 5d80254 (a
-torn ring read, a solve done at the toggle, `SOLVE_CYCLES` restarted
-during a solve, and a `COMMIT` of a parity whose words were lost), each
-with its bench test (`runs/r32_rtl_repairs.rst`). The bench, the unit
-benches and the sign-off groups design, bench, coverage and mutants pass
-on it.
+dfe70d8 keeps the descriptor port's lost marks through a core reset alone
+and clears them only when both domains are in reset, as at power-up, so
+that words dropped after one core reset are not forgotten at the next.
+The third phase of bench run reset_in_mask fails on the RTL of dfe70d8
+(the `COMMIT` was taken and the slot solved, with the dropped word
+decoded in the second reset or before it) and passes now
+(`runs/r35_lost_marks_kept.rst`). The freeze of dfe70d8 had made the port
+write the words that it has taken when a core reset falls (run r34), and
+that of bfeb7d5 mended four faults of 5d80254 (`runs/r32_rtl_repairs.rst`).
+The bench, the unit benches and the sign-off groups design, bench,
+coverage and mutants pass on 42fb46b.
 
 `make ci` passed in a fresh clone with an empty home at commit 9020191
 in 15 minutes at low priority beside r34's release run (at commit 2fb2a9b in 13
@@ -229,6 +233,19 @@ datapath fanout by cloning; the static IR drop with 16 um bump pads and the
 M8/M9 grid ECO; the stacked SRAM gap.
 
 Open:
+- the layout of the RTL freeze 42fb46b: run r35's timing ECO stopped in
+  its detailed route on a pin without an access point (DRT-1231, the
+  scan enable pin of `u_ldl.s4_entry_re[0][19]`, a flop that the ECO did
+  not move), and its second route in the same session kept 72 violations
+  through every pass; the new stage `flow/eco_reroute.tcl` (commit
+  28cb176), which frees the named nets and routes again in a new
+  session, was started on that result and had not ended when this
+  session closed; the cause of the missing access point was not found;
+- until that layout is signed off, the views and the released candidate
+  (r34, RTL dfe70d8) clear the lost marks at every core reset, so a
+  second core reset before the rejected `COMMIT` lets that `COMMIT` load
+  a slot that lacks the words dropped after the first (integration
+  notes, Views);
 - the rtl check's matching of cloned registers (tool limit, above);
 - setup at SS is met by 17.4 ps in r34, half of r33's 34.9 ps, at the
   packing stage of the weight conversion (`u_pack.s2_right[0][3]` clone
@@ -291,6 +308,11 @@ Open:
   parities, because their parity is not known after the reset, so the
   next `COMMIT` of the other parity is refused as well, even after a
   whole load;
+- the bench phase for words lost across two core resets (run
+  reset_in_mask) places the second reset at two points only (200 ps, and
+  two cycles and 200 ps, after the edge that takes the word), and the
+  outputs of the slot that uses the earlier slot's weights before the
+  resets are not compared;
 - the bench tests of the solve end at the toggle and of `SOLVE_CYCLES`
   during a solve (run solve_end) are calibrated for one lane, the default
   build; the rule at two to four lanes is stated from the RTL's `done`
@@ -308,6 +330,10 @@ Open:
   7 lines of declarations in the reset_in_mask run's second phase), and
   the lost and loaded marks in `rtl/pimc_desc.sv` as two always blocks of
   the same shape; both were left, since each is short and reads plainly;
+  it also reports the declarations and plan set-up of the reset_in_mask
+  run's third phase against its second (about 9 lines), and the opening
+  of `flow/eco_reroute.tcl` (kit set-up and the check for its input
+  files) against `scripts/rc_check.tcl` and `flow/views.tcl`;
 - detailed routing still spends most of its first passes on end-of-line
   keep-out at M2 cell pins, a known weakness of the router's pin access on
   this library.
