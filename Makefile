@@ -230,7 +230,6 @@ eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  PIMC_ECO_FROM=6_final.odb PIMC_ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L PIMC_ECO_PORT_REACH=20 \
 	  PIMC_ECO_REROUTE=clocks PIMC_ECO_SCAN_GATE=AND2x2_ASAP7_75t_R
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco_reroute
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) do-6_report do-gds
 

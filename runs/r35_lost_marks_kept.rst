@@ -100,12 +100,27 @@ router's report names, and routes again.
 3. Decision
 ===========
 
+The reroute stage ran on the ECO's result from 10:27 (8 threads, run by
+hand with the ORFS command of ``make eco``). It freed 65 nets, its route
+stood at 836 and 498 violations after two passes, and in the third pass
+it stopped on DRT-1231 again, at the same scan enable pin and at the scan
+input of ``u_desc.read_pointer`` clone 1:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_solve_ctrl.u_ldl.s4_entry_re\[0\]\[19\]$_DFFE_PP_/SE does not have access point
+   [ERROR DRT-1231] Pin u_desc.read_pointer$_SDFF_PP0__clone1/SI does not have access point
+   Error: eco_reroute.tcl, 85 DRT-1231
+
 Not adopted: r35 has no sign-off, so the released candidate stays r34
 (RTL dfe70d8), whose views remain in ``views/``. The RTL freeze is
-42fb46b, and its layout is open. The reroute stage was started on the
-ECO's result at 10:27 (8 threads) and was still in its detailed route
-when the session's results were committed; its outcome is not recorded
-here.
+42fb46b, and its layout is open. The stop is the router's pin access in
+its later passes on this placement, not the ECO's retry logic, so a next
+attempt must change what the router sees around these flops (placement
+or freed wires) rather than route the same state again. The reroute
+stage was taken out of ``make eco`` again (the script stays in the tree
+and is run by hand at commit 28cb176), so that the ECO recipe is the one
+that built r34.
 
 4. Not run
 ==========
@@ -114,4 +129,13 @@ No sign-off, views check, abstract check, IR map or picture ran on r35.
 The DRT-1231 stop was not traced to its cause, and the ECO was not tried
 with every wire freed (``PIMC_ECO_REROUTE=all``, 1 h 14 min in r25). The
 ECO's 72 violations were counted from its router report only.
-``make ci`` ran in a fresh clone at commit 28cb176 beside the reroute.
+``make ci`` ran in a fresh clone at commit 28cb176 beside the reroute and
+failed in one step of eleven, the lockstep run on the synthesized netlist
+(``error flags: SOLVE_MISSED never rose``, no differing output in
+638,831 core cycles). Its error-flag phase began with a core reset alone
+as its clean start, which under the new rule keeps the lost marks that
+the random traffic's 23 core resets had set, so the phase's loads were
+refused. The phase now resets both domains together at its clean start, and the
+lockstep run then passed on r35's synthesized netlist (seed 1, 638,831
+core cycles, flags read 0x3ff, no differing output). ``make ci`` was not
+run again after that change.

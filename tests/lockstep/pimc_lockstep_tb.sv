@@ -996,9 +996,14 @@ module pimc_lockstep_tb;
     $display("phase error flags at core cycle %0d", core_cycle);
     replies_on = 1'b1;
 
-    // clean start, both parities loaded with every PRB empty
+    // Clean start, both parities loaded with every PRB empty. Both
+    // domains are reset together, because a core reset alone keeps the
+    // lost marks that the random traffic's resets may have set.
     drive_idle(20);
-    core_reset(20);
+    fork
+      core_reset(60);
+      ring_reset(4);
+    join
     ring_idle(8);
     ring_write(REG_CONTROL, 32'h3);
     @(negedge clk);

@@ -237,10 +237,12 @@ Open:
   its detailed route on a pin without an access point (DRT-1231, the
   scan enable pin of `u_ldl.s4_entry_re[0][19]`, a flop that the ECO did
   not move), and its second route in the same session kept 72 violations
-  through every pass; the new stage `flow/eco_reroute.tcl` (commit
-  28cb176), which frees the named nets and routes again in a new
-  session, was started on that result and had not ended when this
-  session closed; the cause of the missing access point was not found;
+  through every pass; `flow/eco_reroute.tcl`, which frees the nets that
+  the router's report names and routes again in a new session, is not
+  part of the build and was run by hand at commit 28cb176 on that
+  result: it stopped on DRT-1231 in its third pass at the same pin and
+  at the scan input of `u_desc.read_pointer` clone 1; the cause of the
+  missing access points was not found;
 - until that layout is signed off, the views and the released candidate
   (r34, RTL dfe70d8) clear the lost marks at every core reset, so a
   second core reset before the rejected `COMMIT` lets that `COMMIT` load
