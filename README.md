@@ -159,7 +159,7 @@ that of bfeb7d5 mended four faults of 5d80254 (`runs/r32_rtl_repairs.rst`).
 The bench, the unit benches and the sign-off groups design, bench,
 coverage and mutants pass on 42fb46b.
 
-`make ci` passed in a fresh clone with an empty home at commit 9020191
+`make ci` in a fresh clone at commit 28cb176 failed in its lockstep step only, whose error-flag phase assumed that a core reset clears the lost marks; the phase was corrected at 2d23de1 and the lockstep run passes on r35's synthesized netlist, but `make ci` was not run again. `make ci` passed in a fresh clone with an empty home at commit 9020191
 in 15 minutes at low priority beside r34's release run (at commit 2fb2a9b in 13
 minutes beside the views of r33; at commit e296536
 in 12 minutes beside a release run; at commit a1dfc5e in 11 minutes with
